@@ -1,0 +1,205 @@
+=============
+Design review
+=============
+
+The plan of the block was reviewed before any design work by reviewers who had
+no part in it and had only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only faults
+they could show with a failing case. Findings R1 to R13 come from that review,
+and R14 to R17 from a second reading of the plan. Every finding held and the
+plan was fixed. ``doc/plan.rst`` and ``doc/interface.rst`` describe the design
+after the fixes.
+
+Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
+``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Message M is inserted in generation 0 and fewer than ``WINDOW_DEPTH``
+       inserts follow before two swaps make generation 0 active again. Its
+       window entry still matches on the one-bit generation tag, so M is
+       suppressed in an epoch that never saw it.
+     - serious
+     - The sweeper invalidates every window entry of a generation when it
+       starts to clear that generation.
+     - ``test=epoch`` (flows inserted, idle across two swaps, sent again, then
+       the same with ``rpt_ready`` held low). ``make model``, filter pipeline
+       model across two swaps.
+   * - R2
+     - With grants stopped, egress holds E1 as head and E2 (message M) behind
+       it. Ingress then accepts X, also M. On release, round robin grants X
+       before E1, so X is reported and the older E2 is suppressed, and arrival
+       order on one filter word is lost.
+     - serious
+     - The head accepted earlier is granted. Acceptance is numbered by a
+       4-bit counter common to both ports, compared modulo 16, which cannot wrap with at
+       most eight waiting events, and round robin decides only between heads
+       accepted at the same edge.
+     - ``test=merge`` (a queue behind stalled grants on egress, the same
+       message later on ingress). ``make model``, both input queues.
+   * - R3
+     - A write whose address phase ends in the first ``fab_clk`` cycle after
+       the fabric reset meets a slave still held by a two-flop reset
+       synchronizer. It is answered OKAY and lost.
+     - serious
+     - ``ahb_hresetn`` is the AHB HRESETn, released synchronously to
+       ``fab_clk`` and used without a synchronizer, so the slave leaves reset
+       at the master's edge.
+     - ``test=fabric_reset`` (a write and its read-back in the first cycle
+       after ``ahb_hresetn`` rises, during traffic).
+   * - R4
+     - A core reset while the fabric captures a snapshot resets the bundle
+       flops mid-capture, and the fabric keeps a mix of old value and zero. A
+       fabric reset during a configuration transfer gives the core an
+       EPOCH_LEN that nobody wrote.
+     - serious
+     - Bundle registers have no reset and load only at the edge where their
+       side raises its request. After its own reset a side waits before it
+       sends or captures again: the fabric 16 cycles, the core until its
+       clear ends before sending and 16 cycles before capturing.
+     - ``test=core_reset`` and ``test=fabric_reset`` (each reset at several
+       offsets into the running handshakes, then configuration and counters
+       read and checked). The Murphi model of the handshake with a reset in
+       every state: not yet covered.
+   * - R5
+     - ``core_rst_n`` falls while ``ig_evt_valid`` and ``ig_evt_ready`` are
+       high. The event is handed over at the edge where the input buffer is
+       reset, so it is accepted while the logic is in reset and lost.
+     - serious
+     - The ready outputs and ``rpt_valid`` are their flops ANDed with the
+       reset synchronizer's output, which falls with ``core_rst_n``. Events
+       accepted before are lost and counted nowhere, as specified.
+     - ``test=core_reset`` (valid held high on both ports through each
+       reset, no handshake in reset, an event accepted at the first edge
+       after the clear).
+   * - R6
+     - A 96 nm blockage on each reserved M7 track is wide metal to the router
+       (72 nm spacing), which leaves the free tracks beside it unusable, so no
+       block wire or V6 landing is legal on M7.
+     - serious
+     - The blockage is the top's wire itself, 32 nm wide on the track centre.
+       The routed-database check uses a 48 nm band, and the abstract draws the
+       real M7 shapes.
+     - Not yet covered (needs a routed run with M7 wires on free tracks and
+       the reserved-track check, seen to fail once on a shape in a band).
+   * - R7
+     - A report waits in the FIFO's read stage when the pointers meet, and
+       the next report bypasses into the output register at the same edge. One
+       overtakes or overwrites the other.
+     - minor
+     - A report bypasses only when the FIFO, its read in flight and the hold
+       register are all empty.
+     - ``test=merge`` (``rpt_ready`` at 50% and 20%), ``test=filter`` (report
+       stalls among suppressed events), ``test=random`` seeds 1 to 4.
+   * - R8
+     - One FIFO entry is free and one lookup is past ``sel``. A check of one
+       free entry per lookup past ``sel`` grants once more and the FIFO
+       overflows by one or two.
+     - minor
+     - Grant only while the free entries exceed the lookups granted and not
+       yet written, counting the one in ``sel`` and the new grant.
+     - ``test=merge`` (``rpt_ready`` low with both pipelines at full rate until
+       grants stop, then released, no report lost or duplicated).
+   * - R9
+     - With EPOCH_LEN at the old floor of 128 the real shortest epoch was 130
+       to 132 cycles, so the epoch number of reports near a swap was
+       mispredicted.
+     - minor
+     - A swap happens exactly max(EPOCH_LEN, 256) cycles after the previous
+       one, and 256 covers the drain and the sweep.
+     - ``test=epoch`` (EPOCH_LEN 0, 1, 255, 256, 257 and others, one write in
+       each epoch and two in one).
+   * - R10
+     - Two heads with equal messages accepted at different edges are merged
+       and the report carries the round-robin winner, not the earlier copy.
+     - minor
+     - The merged report carries the copy accepted earlier, and the pointer
+       decides only between equal acceptance.
+     - ``test=merge`` (copies accepted at different edges, each side first
+       once, source and timestamp checked).
+   * - R11
+     - The CRC's first stage folds 39-bit slices, which needs six XOR2 levels
+       (ASAP7 has no XOR3), not the four stated.
+     - minor
+     - Plan corrected to six levels at most and two in ``head``. For this
+       polynomial the largest partial has 28 inputs, five levels.
+     - Not yet covered (placed timing at SS).
+   * - R12
+     - Removing M8, M9, V7 and V8 alone leaves V9 and Pad above M7 in the
+       reduced technology LEF.
+     - minor
+     - Every layer above M7 is removed.
+     - ``make kit`` (the kit script stops if a removed layer is still named).
+       The check that the routed GDS holds no shape above M7: not yet
+       covered.
+   * - R13
+     - With a pending distance of 2 or 3, window entries beyond it never
+       change an outcome, so raising ``WINDOW_DEPTH`` toward a cell count would
+       be logic added to reach a size.
+     - minor
+     - The macro interface is registered on both sides in the channels. With
+       the retry registers of R14 the pending distance is 3, at most 5 with a
+       transport stage each way, and every depth from 6 to 12 covers it. The
+       spare entries are the room for those stages. At the planned pipeline
+       the window still changes no outcome, as the plan states.
+     - The derivation in ``doc/plan.rst`` (Window depth). ``make sim-depths``
+       (``test=workload`` at depths 6 and 12).
+   * - R14
+     - A lookup reads a word at the edge where an earlier insert writes a
+       different bit of it (about 1.6% of lookups when every lookup misses).
+       The result rested on an old-word read during the write, which only the
+       project's own macro model promised, so real macros could give random
+       misses.
+     - serious
+     - Each filter macro has a retry register, and a write never meets a read
+       of its own word. The bit select ORs in the retry register. The macro
+       models return X on a read and write of one address at one edge.
+     - ``test=filter`` (every lookup reads the word that the lookup four ahead
+       writes, from one and both pipelines and across both macros). Any X
+       from a macro model fails every run.
+   * - R15
+     - A change of EPOCH_LEN in mid-epoch had no defined result. With an
+       equality compare against a running timer, a new value below the count
+       already reached stopped swaps until the timer wrapped.
+     - serious
+     - The epoch timer is loaded with max(EPOCH_LEN, 256) only at a swap and
+       when the clear after reset ends. A write in mid-epoch applies from the
+       next swap.
+     - ``test=epoch`` (one write in each epoch, two in one), ``test=core_reset``
+       (the first swap after the clear), ``test=random`` (writes at random
+       times).
+   * - R16
+     - The merge rule did not say which copy is reported when both heads were
+       accepted at the same edge, whether the pointer moves, or how a merged
+       pair is counted.
+     - minor
+     - The pointer names the reported copy and then toggles. A merged pair
+       adds 2 to EVENTS and 1 or 2 to SUPPRESSED, so EVENTS = REPORTS +
+       SUPPRESSED.
+     - ``test=merge`` (tie sequence with the pointer's copy reported and the
+       pointer toggling). The counter check at the end of every run.
+   * - R17
+     - After a core reset alone the fabric went on reading the old counters
+       and an idle clear status, because no new snapshot came and nothing
+       marked the old one.
+     - minor
+     - A clear-busy level crosses to the fabric, and a stale flag makes the
+       counters read 0 and STATUS busy until the first snapshot after the
+       clear.
+     - ``test=core_reset`` (register reads during and after each core reset).
+
+The review also recomputed, and found to hold, the port slacks, the macro
+clock to data time after its derate, the filter array inside the outline, the
+macro pin pitch, the block current, the minimum-width M7 straps, full
+throughput from either pipeline alone, and an insert followed at once by a test
+of the same bit. It noted that the stock ASAP7 grid would drop about twice the
+IR limit over the filter array. ``doc/plan.rst`` derives the strap pitches that
+replace it.
