@@ -69,7 +69,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rse/config.mk",
+    "config": "flow/rse_setup.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -2,9 +2,9 @@ include = "signoff/rse.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/rse/synth.v"
-odb = "build/flow/rse/final.odb"
-gds = "build/flow/rse/final.gds"
+synth = "build/flow/results/asap7/rse/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/rse/base/6_final.odb"
+gds = "build/flow/results/asap7/rse/base/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,15 @@
+# Continuous integration: the function checks of the sign-off, the flow
+# through placement with its stage gates, the early sign-off run on the
+# placed database and the floorplan check.
+
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function place ci-early check
+
+ci-function:
+	signoff run signoff/rse.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-early: place
+	signoff run signoff/rse.toml -j $(THREADS) --early $(PLACE_ODB) --out $(CI_OUT)/early
