@@ -58,7 +58,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=filter",
+      "+test=epoch",
+      "+test=merge",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,6 @@
 // Goshenite-RSE telemetry report suppression engine
 module rse #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -87,6 +87,8 @@ module rse #(
   logic [3:0][13:0] macro_index;
   logic             rb_generation;
   logic [3:0][13:0] rb_index;
+  logic             rb_valid;
+  logic             rb_insert;
   logic             dec_insert;
   logic             dec_generation;
   logic [3:0][13:0] dec_index;
@@ -204,11 +206,11 @@ module rse #(
     .ra_index              (ra_index),
     .macro_generation      (macro_generation),
     .macro_index           (macro_index),
+    .rb_valid              (rb_valid),
+    .rb_insert             (rb_insert),
     .rb_generation         (rb_generation),
     .rb_index              (rb_index),
     .dec_insert            (dec_insert),
-    .dec_generation        (dec_generation),
-    .dec_index             (dec_index),
     .invalidate            (window_invalidate),
     .invalidate_generation (window_invalidate_generation),
     .match                 (match),
@@ -251,6 +253,8 @@ module rse #(
     .macro_index          (macro_index),
     .rb_generation        (rb_generation),
     .rb_index             (rb_index),
+    .rb_valid             (rb_valid),
+    .rb_insert            (rb_insert),
     .dec_insert           (dec_insert),
     .dec_generation       (dec_generation),
     .dec_index            (dec_index),

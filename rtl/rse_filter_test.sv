@@ -2,7 +2,7 @@
 // and indices down the core band while its address goes to the array. In the rb
 // cycle the four filter bits from the array are ORed with the window's match
 // vectors, the match on the lookup just ahead being qualified by that lookup's own
-// registered decision. A miss becomes an insert and a report.
+// registered decision. A miss becomes an insert, a window entry and a report.
 module rse_filter_test (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,6 +23,8 @@ module rse_filter_test (
   output logic [3:0][13:0] macro_index,
   output logic             rb_generation,
   output logic [3:0][13:0] rb_index,
+  output logic             rb_valid,
+  output logic             rb_insert,
   output logic             dec_insert,
   output logic             dec_generation,
   output logic [3:0][13:0] dec_index,
@@ -52,7 +54,6 @@ module rse_filter_test (
 
   logic ra_valid;
   logic macro_valid;
-  logic rb_valid;
   logic dec_valid;
   logic ra_clk;
   logic macro_clk;
@@ -131,6 +132,7 @@ module rse_filter_test (
   // The loop: the decision registered at this edge feeds the next lookup's test.
   assign hit_bits = bits | match | (match_previous & {4{dec_insert}});
   assign hit = &hit_bits;
+  assign rb_insert = rb_valid & ~hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +141,7 @@ module rse_filter_test (
     end
     else begin
       dec_valid <= rb_valid;
-      dec_insert <= rb_valid & ~hit;
+      dec_insert <= rb_insert;
     end
   end
 
