@@ -6,12 +6,16 @@ The plan of the block was reviewed before any design work by reviewers who had
 no part in it and had only the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets, and reported only faults
 they could show with a failing case. Findings R1 to R13 come from that review,
-and R14 to R17 from a second reading of the plan. Every finding held and the
-plan was fixed. ``doc/plan.rst`` and ``doc/interface.rst`` describe the design
-after the fixes.
+R14 to R17 from a second reading of the plan, and R18 from the Murphi model of
+the crossing. Every finding held and the plan was fixed. ``doc/plan.rst`` and
+``doc/interface.rst`` describe the design after the fixes.
 
 Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
-``make model`` runs the Murphi models.
+``make model`` checks the Murphi models of the filter pipeline and of the
+crossing, and ``make sim-depths`` runs ``test=workload`` at ``WINDOW_DEPTH`` 6
+and 12. The physical findings are covered by flow runs and by the project's
+checks on the routed database. No routed database exists yet, so the rows that
+need one are still open.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +35,9 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - The sweeper invalidates every window entry of a generation when it
        starts to clear that generation.
      - ``test=epoch`` (flows inserted, idle across two swaps, sent again, then
-       the same with ``rpt_ready`` held low). ``make model``, filter pipeline
-       model across two swaps.
+       the same with ``rpt_ready`` held low). ``test=filter`` (flows inserted
+       late in an epoch, probed after the next sweep of their generation).
+       ``make model``, filter model, which fails without the invalidation.
    * - R2
      - With grants stopped, egress holds E1 as head and E2 (message M) behind
        it. Ingress then accepts X, also M. On release, round robin grants X
@@ -40,11 +45,14 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
        order on one filter word is lost.
      - serious
      - The head accepted earlier is granted. Acceptance is numbered by a
-       4-bit counter common to both ports, compared modulo 16, which cannot wrap with at
-       most eight waiting events, and round robin decides only between heads
-       accepted at the same edge.
+       4-bit counter common to both ports and compared modulo 16, and round
+       robin decides only between heads accepted at the same edge. The two
+       heads are never more than 7 accepting edges apart, so the compare
+       cannot wrap.
      - ``test=merge`` (a queue behind stalled grants on egress, the same
-       message later on ingress). ``make model``, both input queues.
+       message later on ingress). ``make model``, filter model with both
+       input stages, which fails with round robin alone and with a head
+       distance bound of 6.
    * - R3
      - A write whose address phase ends in the first ``fab_clk`` cycle after
        the fabric reset meets a slave still held by a two-flop reset
@@ -54,7 +62,8 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
        ``fab_clk`` and used without a synchronizer, so the slave leaves reset
        at the master's edge.
      - ``test=fabric_reset`` (a write and its read-back in the first cycle
-       after ``ahb_hresetn`` rises, during traffic).
+       after ``ahb_hresetn`` rises, five times during traffic, and writes
+       offered during the reset not taken).
    * - R4
      - A core reset while the fabric captures a snapshot resets the bundle
        flops mid-capture, and the fabric keeps a mix of old value and zero. A
@@ -63,12 +72,11 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - serious
      - Bundle registers have no reset and load only at the edge where their
        side raises its request. After its own reset a side waits before it
-       sends or captures again: the fabric 16 cycles, the core until its
-       clear ends before sending and 16 cycles before capturing.
-     - ``test=core_reset`` and ``test=fabric_reset`` (each reset at several
-       offsets into the running handshakes, then configuration and counters
-       read and checked). The Murphi model of the handshake with a reset in
-       every state: not yet covered.
+       sends or captures again (see R18 for the waits).
+     - ``make model``, crossing model (a reset on either side in every state,
+       no mixed or unwritten bundle, no deadlock). ``test=core_reset`` and
+       ``test=fabric_reset`` (resets at several offsets into the running
+       handshakes, then configuration and counters read and checked).
    * - R5
      - ``core_rst_n`` falls while ``ig_evt_valid`` and ``ig_evt_ready`` are
        high. The event is handed over at the edge where the input buffer is
@@ -77,8 +85,8 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - The ready outputs and ``rpt_valid`` are their flops ANDed with the
        reset synchronizer's output, which falls with ``core_rst_n``. Events
        accepted before are lost and counted nowhere, as specified.
-     - ``test=core_reset`` (valid held high on both ports through each
-       reset, no handshake in reset, an event accepted at the first edge
+     - ``test=core_reset`` (valid held high on both ports through each of
+       five resets, no handshake in reset, an event accepted at the first edge
        after the clear).
    * - R6
      - A 96 nm blockage on each reserved M7 track is wide metal to the router
@@ -88,8 +96,11 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - The blockage is the top's wire itself, 32 nm wide on the track centre.
        The routed-database check uses a 48 nm band, and the abstract draws the
        real M7 shapes.
-     - Not yet covered (needs a routed run with M7 wires on free tracks and
-       the reserved-track check, seen to fail once on a shape in a band).
+     - The routed run (``make final``) with M7 wires on free tracks and no
+       router violations, and ``make check-m7-reserved``
+       (``scripts/check_m7_reserved.tcl``), which ``make
+       check-m7-reserved-bad`` must see fail on a shape placed in a band. Open:
+       the routed run has not happened yet.
    * - R7
      - A report waits in the FIFO's read stage when the pointers meet, and
        the next report bypasses into the output register at the same edge. One
@@ -116,7 +127,7 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - A swap happens exactly max(EPOCH_LEN, 256) cycles after the previous
        one, and 256 covers the drain and the sweep.
      - ``test=epoch`` (EPOCH_LEN 0, 1, 255, 256, 257 and others, one write in
-       each epoch and two in one).
+       each epoch and two in one, each epoch's length checked).
    * - R10
      - Two heads with equal messages accepted at different edges are merged
        and the report carries the round-robin winner, not the earlier copy.
@@ -124,34 +135,42 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - The merged report carries the copy accepted earlier, and the pointer
        decides only between equal acceptance.
      - ``test=merge`` (copies accepted at different edges, each side first
-       once, source and timestamp checked).
+       once, source and timestamp checked). ``make model``, filter model,
+       which fails when a merge reports the pointer's copy.
    * - R11
      - The CRC's first stage folds 39-bit slices, which needs six XOR2 levels
        (ASAP7 has no XOR3), not the four stated.
      - minor
      - Plan corrected to six levels at most and two in ``head``. For this
        polynomial the largest partial has 28 inputs, five levels.
-     - Not yet covered (placed timing at SS).
+     - ``make place``: placed setup at SS with 5% OCV, worst slack +90 ps
+       over the design and +131 ps at the worst ``h1`` endpoint, on placement
+       parasitics. Routed timing follows with the routed run.
    * - R12
      - Removing M8, M9, V7 and V8 alone leaves V9 and Pad above M7 in the
        reduced technology LEF.
      - minor
      - Every layer above M7 is removed.
      - ``make kit`` (the kit script stops if a removed layer is still named).
-       The check that the routed GDS holds no shape above M7: not yet
-       covered.
+       ``make check-gds-layers`` (``scripts/check_gds_layers.py``) on the
+       routed GDS, which ``make check-gds-layers-bad`` must see fail on a
+       shape above M7. Open: the routed run has not happened yet.
    * - R13
      - With a pending distance of 2 or 3, window entries beyond it never
        change an outcome, so raising ``WINDOW_DEPTH`` toward a cell count would
        be logic added to reach a size.
      - minor
-     - The macro interface is registered on both sides in the channels. With
-       the retry registers of R14 the pending distance is 3, at most 5 with a
-       transport stage each way, and every depth from 6 to 12 covers it. The
-       spare entries are the room for those stages. At the planned pipeline
-       the window still changes no outcome, as the plan states.
+     - The macro interface is registered on both sides in the channels, so
+       lookups M - 1 to M - 4 are pending when M reads, and at most M - 1 to
+       M - 6 with a transport stage each way. The window is written at the
+       ``dec`` edge and is the only cover of M - 3, and with both transport
+       stages it must cover inserts up to M - 5. The spare entries are the
+       room for those stages. Every depth from 6 to 12 covers this, and the
+       depth is 12.
      - The derivation in ``doc/plan.rst`` (Window depth). ``make sim-depths``
-       (``test=workload`` at depths 6 and 12).
+       (1,000 events per 1,000 cycles and a latency of 9 at depths 6 and 12).
+       ``test=filter`` (the same message again at every distance from 1 to
+       12, where distance 3 is seen only through the window).
    * - R14
      - A lookup reads a word at the edge where an earlier insert writes a
        different bit of it (about 1.6% of lookups when every lookup misses).
@@ -162,9 +181,11 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - Each filter macro has a retry register, and a write never meets a read
        of its own word. The bit select ORs in the retry register. The macro
        models return X on a read and write of one address at one edge.
-     - ``test=filter`` (every lookup reads the word that the lookup four ahead
-       writes, from one and both pipelines and across both macros). Any X
-       from a macro model fails every run.
+     - ``test=filter`` (streams in which every lookup reads one word of one
+       macro, from one and both pipelines and across both macros). Any X
+       from a macro model fails every run. ``make model``, filter model, which
+       fails without the retry register and without its OR into the bit
+       select.
    * - R15
      - A change of EPOCH_LEN in mid-epoch had no defined result. With an
        equality compare against a running timer, a new value below the count
@@ -174,8 +195,8 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
        when the clear after reset ends. A write in mid-epoch applies from the
        next swap.
      - ``test=epoch`` (one write in each epoch, two in one), ``test=core_reset``
-       (the first swap after the clear), ``test=random`` (writes at random
-       times).
+       (the first swap after the clear), ``test=random`` seeds 1 to 4 (writes
+       at random times).
    * - R16
      - The merge rule did not say which copy is reported when both heads were
        accepted at the same edge, whether the pointer moves, or how a merged
@@ -186,6 +207,8 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
        SUPPRESSED.
      - ``test=merge`` (tie sequence with the pointer's copy reported and the
        pointer toggling). The counter check at the end of every run.
+       ``make model``, filter model, which fails when the pointer does not
+       toggle on a tie.
    * - R17
      - After a core reset alone the fabric went on reading the old counters
        and an idle clear status, because no new snapshot came and nothing
@@ -193,8 +216,26 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
      - minor
      - A clear-busy level crosses to the fabric, and a stale flag makes the
        counters read 0 and STATUS busy until the first snapshot after the
-       clear.
-     - ``test=core_reset`` (register reads during and after each core reset).
+       clear. STATUS.CLEAR_BUSY is the flag ORed with the synchronized level.
+     - ``test=core_reset`` (register reads during and after each of five core
+       resets, at least 20 of them where the view must be stale).
+   * - R18
+     - The fabric has captured a snapshot and raised its acknowledge. A
+       one-cycle pulse on ``ahb_hresetn`` drops the acknowledge, and at its
+       next edge the fabric samples the old request, still high. The core
+       meanwhile loads a new snapshot, and a fabric that captures at once
+       takes a mix of two snapshots, which clears the stale flag.
+     - serious
+     - After its own reset a side neither loads nor captures until its wait
+       has passed, and each wait covers at least three edges of the other
+       clock. The fabric waits 16 ``fab_clk`` cycles in both roles. The core
+       waits 16 ``core_clk`` cycles before it captures configuration and until
+       its clear has ended before it loads a snapshot.
+     - ``make model``, crossing model, which fails when the receiver's capture
+       is not held by its wait and with a wait of two edges on either side.
+       ``test=fabric_reset`` resets the fabric for 2 to 6 cycles during
+       traffic and ``test=epoch`` for 3. A one-cycle pulse at each phase of a
+       snapshot transfer is not yet in the testbench.
 
 The review also recomputed, and found to hold, the port slacks, the macro
 clock to data time after its derate, the filter array inside the outline, the

@@ -18,7 +18,7 @@ address phase is *taken at edge F* when ``ahb_hsel``, ``ahb_htrans[1]`` and
 Ports
 =====
 
-The block has one parameter, ``WINDOW_DEPTH`` (integer, default 8, legal 6 to
+The block has one parameter, ``WINDOW_DEPTH`` (integer, default 12, legal 6 to
 12). It changes no port-visible behaviour.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with
@@ -372,7 +372,9 @@ The fabric's view is *stale* from a fabric reset, and while the core is in
 reset or clearing, until a snapshot taken after the core's clear has ended
 arrives. While it is stale, STATUS reads 0x0000_0001 (CLEAR_BUSY 1,
 ACTIVE_GEN 0), and EPOCH and the LO registers read 0 (so the HI registers
-latch 0).
+latch 0). STATUS.CLEAR_BUSY is the stale flag ORed with the core's clear level
+as seen through its synchronizer, so it reads 1 as soon as the synchronized
+level rises, one ``fab_clk`` cycle before the rest of the view turns stale.
 
 
 Resets
@@ -397,12 +399,13 @@ and counted nowhere.
 
 After a core reset the counters, the sequence number and the epoch number are
 0, generation 0 is active, the round-robin pointer names ingress and the
-acceptance counter is 0. The fabric's registers keep their values, and the core
-holds them again at C. The first epoch therefore ends with a swap at
-C + max(EPOCH_LEN, 256), with the EPOCH_LEN that the fabric held at least the
-crossing bound before C. The fabric's view is stale within four ``fab_clk``
-cycles of the first ``core_clk`` edge in reset, and stays stale until at most
-the crossing bound after C.
+acceptance counter is 0. The fabric's registers keep their values. The core
+captures configuration from edge E1 + 18 on, 16 edges after its logic leaves
+reset, and holds the fabric's values again before C. The first epoch
+therefore ends with a swap at C + max(EPOCH_LEN, 256), with the EPOCH_LEN that
+the fabric held at least the crossing bound before C. The fabric's view is
+stale within four ``fab_clk`` cycles of the first ``core_clk`` edge in reset,
+and stays stale until at most the crossing bound after C.
 
 Fabric reset
 ------------
@@ -417,6 +420,7 @@ A fabric reset alone does not disturb traffic. The core keeps its copy of CTRL
 and EPOCH_LEN until the fabric's first transfer after the reset, which starts
 16 ``fab_clk`` cycles after ``ahb_hresetn`` rises and carries what the registers
 hold then: the reset values, or whatever software has written since. The
+fabric captures no snapshot during those 16 cycles either. The
 fabric's view is stale until at most 16 ``fab_clk`` cycles plus the crossing
 bound after ``ahb_hresetn`` rises.
 
@@ -502,11 +506,12 @@ is free, the testbench must accept either outcome listed.
 Resets during a crossing
 ------------------------
 
-Each crossing is a four-phase handshake in four phases: P0 idle (request and
-acknowledge low), P1 request high and not yet captured, P2 captured and
-acknowledge high, P3 request low and acknowledge still high. A reset clears
-its own side's request or acknowledge and synchronizers and starts its wait
-(``doc/plan.rst``, section Counters and crossings), but never clears a bundle.
+Each crossing is a four-phase handshake that passes through P0 idle (request
+and acknowledge low), P1 request high and not yet captured, P2 captured and
+acknowledge high, and P3 request low and acknowledge still high. A reset
+clears its own side's request or acknowledge and synchronizers and starts its
+wait (``doc/plan.rst``, section Counters and crossings), during which that side
+neither loads nor captures. It never clears a bundle.
 In every case below no value is ever delivered that was not a whole bundle
 loaded by the sender.
 

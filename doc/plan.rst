@@ -24,7 +24,8 @@ paper). The two pipelines meet in a request and grant arbiter with a
 round-robin pointer, as in the memory interfaces of "Dynamic hardware plugins:
 exploiting reconfigurable hardware for high-performance programmable routers"
 (section 5.1.3). Ports, formats, registers and the outcome of colliding
-requests are specified in ``doc/interface.rst``.
+requests are specified in ``doc/interface.rst``, and what the chip top needs
+to place, clock, power and time the block is in ``doc/integration.rst``.
 
 .. contents::
    :local:
@@ -71,10 +72,17 @@ Each port's accepted events queue in their own input stage. One 4-bit
 acceptance counter, common to both ports, numbers them. An event takes the
 counter's value at the edge where it is accepted, both events accepted at the
 same edge take the same value, and the counter increments at every edge where
-at least one port accepts. At most four events wait in each input stage (two in
-the input buffer, one in ``h1``, one in ``head``), so two waiting events differ
-by at most seven acceptances and a comparison modulo 16 cannot wrap. Head P is
-*older* than head Q when (tag(Q) - tag(P)) mod 16 is in 1 to 7.
+at least one port accepts. Head P is *older* than head Q when
+(tag(Q) - tag(P)) mod 16 is in 1 to 7.
+
+Only the two heads are ever compared, and they are never more than 7 accepting
+edges apart, which is the largest distance that a comparison modulo 16 orders.
+That is what makes 4 bits enough. The tags of all the waiting events can span
+more: when grants stall while egress holds four events and ingress accepts
+copies of them, each merge takes a young ingress copy with an old egress
+event, and the waiting tags end up spanning 10 accepting edges while the heads
+are 7 apart. The tag must therefore not be narrowed. A difference of 8 never
+occurs, and the RTL treats it as egress older.
 
 In each cycle the order-and-merge unit applies these rules in turn, and the
 granted lookup enters ``sel`` at the next edge:
@@ -179,8 +187,8 @@ G = A + 3   ``sel``       core band             grant, merge and credit check
 G + 1       ``ra``        partition channels    read address beside the macros, window compare in the core band
 G + 2       macro read    macros                the active generation's four macros capture the read
 G + 3       ``rb``        partition channels    64:1 bit select ORed with the retry register
-G + 4       ``dec``       core band             forward, hit, insert request and counters
-G + 5       ``wq``, fmt   channels, south band  insert registered beside the macros, report formatted, window push
+G + 4       ``dec``       core band             forward and hit, decision registered, window push
+G + 5       ``wq``, fmt   channels, south band  insert registered beside the macros, report formatted, counters
 G + 6       macro write   macros, south band    masked insert (or retry register), report to output register or FIFO
 ==========  ============  ====================  =====================================================
 
@@ -278,61 +286,98 @@ Pending inserts and the window
 The one-cycle loop
 ------------------
 
-Lookup M reads at its edge G + 2, and the table shows where each lookup ahead
-of it is at that moment, one lookup per cycle. An insert is *pending* for M when
-it is neither in a macro nor in a retry register when M reads.
+Lookup M enters ``sel`` at G and its macros capture the read at G + 2. With
+lookups back to back, lookup M - k entered ``sel`` k cycles earlier, so its
+insert reaches its macro at G + 6 - k. The table shows where each lookup ahead
+of M is during M's ``ra`` cycle (from G + 1 to G + 2) and how M sees its
+insert.
 
-==========  ====================  ===============================  ==================================================
-Lookup      Insert written at     Place during M's ``ra`` cycle      How M sees its insert
-==========  ====================  ===============================  ==================================================
-M - 1       G + 5                 just read its macro              compare in ``ra``, qualified in M's test cycle by M - 1's registered decision
-M - 2       G + 4                 ``rb``                           compare in ``ra``, qualified one cycle later by M - 2's decision
-M - 3       G + 3                 ``dec``                          compare in ``ra`` with its registered insert bit
-M - 4       G + 2                 ``wq``                           written at M's read edge or held in the retry register, seen by the bit select
-M - 5 on    G + 1 or earlier      window                           already in its macro or retry register
-==========  ====================  ===============================  ==================================================
+==========  =================  ==============================  ==================================================
+Lookup      Insert written at  Place during M's ``ra`` cycle   How M sees its insert
+==========  =================  ==============================  ==================================================
+M - 1       G + 5              macro read stage                stage compare in ``ra``, qualified in M's test cycle by M - 1's registered decision
+M - 2       G + 4              ``rb``                          stage compare in ``ra``, qualified one cycle later by M - 2's decision
+M - 3       G + 3              ``dec``, newest window entry    window compare in ``ra``, the entry valid only if M - 3 missed
+M - 4       G + 2              ``wq``                          written at M's read edge, or held in the retry register when it meets M's word, and seen by the bit select
+M - 5 on    G + 1 or earlier   macros                          in its macro or retry register
+==========  =================  ==============================  ==================================================
 
-The pending distance is therefore D = 3 with the planned pipeline. While M
-passes ``ra``, its four indices are compared with every valid window entry and
-with the three lookups ahead of it, and the match vectors travel with M in
-registers. Every comparison also needs equal generation tags, so an insert
-never forwards across a swap. In the test cycle,
+Lookups M - 1 to M - 4 have inserts that are not yet in the macros when M
+reads, so the pending distance is D = 4. M - 1 and M - 2 are still undecided
+while M is in ``ra`` and are covered by the stage compares. M - 3 has just been
+decided, and its window entry is the only thing that covers it. M - 4 and
+older need no forward. The write of M - 4 lands at M's read edge, and the
+retry register holds it if it meets M's word, and the older inserts are
+already in the macros or the retry registers.
+
+While M passes ``ra``, its four indices are compared with every valid window
+entry and with the lookups at the macro and in ``rb``, and the match vectors
+travel with M in registers. Every comparison also needs equal generation tags,
+so an insert never forwards across a swap. In the test cycle, while M is in
+``rb``,
 
 ``hit_h = bit_h | match_h | (match_previous_h & insert_previous)``
 
 and ``hit`` is the AND of the four ``hit_h``, where ``insert_previous`` is the
-registered decision of the lookup just ahead. Only that AND, the OR and the
-four-input AND close the loop, which is the same-word check with its forward
-completing in one cycle as the requirements ask.
+decision of M - 1, registered in ``dec`` at G + 3. Only that AND, the OR and
+the four-input AND close the loop, which is the same-word check with its
+forward completing in one cycle as the requirements ask.
+
+A note for whoever revisits this loop. Within an epoch the filter bits only
+rise, so a match with any earlier lookup of the same generation already means
+that the bit is set, whether that lookup hit or missed. Qualifying the stage
+matches by the decisions of M - 1 and M - 2 is therefore not needed for
+correctness, and ``hit_h = bit_h | match_h`` with every term registered before
+the test cycle would give the same results. We keep the qualification because
+the window and the stage compares are defined over inserts.
+
+Window
+------
+
+``rse_window`` holds ``WINDOW_DEPTH`` entries of four indices, a generation bit
+and a valid bit. It is written at the edge at which a lookup's decision is
+registered in ``dec`` (G + 4). The entry takes the indices and generation of
+the lookup leaving ``rb``, and its valid bit takes the insert decision. The
+write pointer steps only past an insert, so a hit is written as an invalid
+entry that the next lookup overwrites. The window therefore holds at least the
+last ``WINDOW_DEPTH`` - 1 inserts.
+
+A one-bit generation tag repeats every second epoch. When the sweeper starts
+to clear a generation, it invalidates every window entry of that generation,
+so no entry survives into the generation's next epoch. The lookup written into
+the window at that edge was granted after the swap, so it never belongs to the
+swept generation.
 
 Window depth
 ------------
 
-The window holds the last ``WINDOW_DEPTH`` inserts (four indices, a generation
-bit and a valid bit each), pushed from ``dec`` at G + 5. Timing closure may add
-one transport stage on the read-data side (between ``rb`` and ``dec``) and one
-on the write side (between ``dec`` and ``wq``). Each moves the insert one edge
-later relative to the read, so D grows to at most 5. A read-side stage adds one
-undecided lookup, covered by one more compare stage. A write-side stage adds a
-decided insert that is not yet written, which is exactly what the window holds.
+Timing closure may add one transport stage on the read-data side (between
+``rb`` and ``dec``) and one on the write side (between ``dec`` and ``wq``).
+Each moves an insert one edge later relative to the reads, so D grows to at
+most 6. A read-side stage adds one undecided lookup, which one more stage
+compare covers, and shifts the window's share one lookup older. A write-side
+stage adds one decided insert that is not yet written, which the window must
+hold. The window then covers inserts from M - 3 to M - 5: M - 3 and M - 4 with
+a write-side stage alone, M - 4 and M - 5 with both. Every depth from 6 to 12
+holds at least five inserts, more than the two ever needed, so throughput does
+not depend on ``WINDOW_DEPTH``. ``make sim-depths`` measures 1,000 events per
+1,000 cycles and a latency of 9 cycles at depths 6 and 12.
 
-A window of depth at least D covers every pending insert even if all of them
-were taken from the window. The accepted range 6 to 12 is above the largest D
-of 5, so every depth in it covers the pending distance and throughput does not
-depend on ``WINDOW_DEPTH``. Each entry costs about 150 cells. The planned depth
-is 8.
+With the present pipeline only the newest entry (M - 3) can change an outcome.
+The older entries repeat bits that are already in a macro or a retry register,
+which is harmless within an epoch, and they are the room for the transport
+stages. A fault that only loses older entries is therefore invisible at the
+ports until a write-side stage is added, and mutation testing of
+``rse_window`` must treat such faults as undetectable with that reason. A fault
+that lets an older entry match when it should not (a lost generation compare
+or a missed invalidation) gives a stale hit and is seen.
 
-Entries beyond the pending distance repeat bits that are already in a macro or
-a retry register, which is harmless within an epoch. They are the room for the
-transport stages. Note that with the planned pipeline (D = 3, all three pending
-lookups undecided) no window entry can change an outcome. A fault inside the
-window entries is therefore invisible at the ports until a write-side stage is
-added, and mutation testing of ``rse_window`` must treat such faults as
-undetectable with that reason.
-
-A one-bit generation tag repeats every second epoch. Every window entry of a
-generation is invalidated when the sweeper starts to clear that generation, so
-no entry survives into the generation's next epoch.
+``WINDOW_DEPTH`` is 12, the default in ``rse``. The requirements plan 8 entries
+and accept 6 to 12, and the depth was to be set within that range to come
+nearest the planned size once synthesis had been run. The block is far below
+50,000 cells at every depth (see `Outline`_), so we took 12, the end of the
+range nearest it. ``make synth`` gives 29,921 cells at depth 12 on the present
+RTL, 545 more than the first synthesis at depth 8.
 
 
 Epochs, swap and sweep
@@ -342,7 +387,9 @@ The epoch timer is loaded with max(EPOCH_LEN, 256) only at two edges: at C,
 where the clear after a core reset ends, and at every swap. It uses the
 EPOCH_LEN that the core holds at that edge. The first swap is at C + L1, the
 next L2 cycles later, and so on. A write of EPOCH_LEN in mid-epoch therefore
-changes nothing until the next swap, and a swap never waits.
+changes nothing until the next swap, and a swap never waits. The RTL loads the
+timer with that length less one and registers the swap one cycle ahead, so
+the compare stays off the counter paths.
 
 At a swap edge S the active generation toggles and the 32-bit epoch number
 increments (it wraps). A lookup whose grant cycle ends at S or earlier (it
@@ -352,21 +399,38 @@ pipelined reconfiguration of "Towards Evolvable IP Cores for FPGAs" (section
 4.2): the new setting follows the data into the pipeline, and lookups already
 in flight finish with the old one.
 
-The last old-epoch lookup enters ``sel`` at S and writes its insert at S + 6.
-Nothing reads the old generation after S + 2, so that insert, and anything in
-the old generation's retry registers, is in the macros by S + 7. The sweeper
-starts at S + 8. At that edge it invalidates the old generation's window
-entries, and from S + 9 to S + 136 it clears words 0 to 127 of all eight of the
-old generation's macros, one word per cycle (mask all ones, data zero).
+The last lookup of the old epoch enters ``sel`` at S, reads at S + 2 and writes
+its insert at S + 6. That write can still be held back by one edge. For
+example, let the five lookups granted in the cycles ending at S - 4 to S all
+miss, alternating between two words of one macro, with the last reading the
+first one's word. The first insert meets that read and goes to the retry
+register. From then on each edge writes the retry entry and moves the next
+insert into its place, so the last insert reaches its macro from the retry
+register at S + 7. A sweep write to that macro is therefore safe from S + 8
+on, and not before.
+
+The sweeper starts at S + 8. At that edge it invalidates the old generation's
+window entries and hands word 0 to the write registers beside the macros, and
+words 0 to 127 of all eight of the old generation's macros are written at
+S + 9 to S + 136, one word per cycle (mask all ones, data zero). A transport
+stage on either side of the macros delays the last insert by one edge, and
+must move the sweeper start by the same number of edges.
 
 The floor of 256 cycles covers the drain (8 cycles) and the sweep (128 cycles)
 with 120 cycles to spare, so the generation becoming active at the next swap
 is always clear. The floor also makes every swap edge predictable from the
 EPOCH_LEN values alone.
 
-After a core reset both generations are cleared at once. The clear writes word
-k of all sixteen macros at one word per cycle, the event ports stay not ready
-until it ends at C, the epoch number is 0 and generation 0 is active.
+After a core reset both generations are cleared at once. E1 is the first
+``core_clk`` edge at which the first flop of ``u_core_reset`` samples
+``core_rst_n`` high, as in ``doc/interface.rst`` (section Resets), which also
+gives the clear's end C. The core logic leaves reset at E1 + 2, and from that
+edge the sweeper steps through words 0 to 127 of all sixteen macros, one word a
+cycle, so that word k is written at E1 + k + 4. The clear ends at C, the edge
+at which the sweeper leaves word 127, 128 edges after E1 + 2. The ready flops
+and the epoch timer load at C, so the first handshake is at C + 1. The last
+clear write lands at C + 1, five edges before the first possible read at
+C + 6. After the clear the epoch number is 0 and generation 0 is active.
 
 
 Report path
@@ -386,14 +450,20 @@ every edge e:
 
 1. If the output register is taking, it loads the hold register if that is
    full, else the data of a read in flight, else a report that bypasses the
-   FIFO.
+   FIFO, and ``rpt_valid`` says whether it loaded one. If it is not taking, it
+   keeps its report.
 2. A read in flight whose data the output register does not take goes into the
    hold register.
-3. A read starts if ``fifo_count`` is above zero and either the output register
-   is taking or neither the hold register nor a read in flight is occupied.
+3. A read starts if ``fifo_count`` is above zero and its data will find room:
+   the output register is taking, or neither the hold register nor a read in
+   flight is occupied.
 4. The report in fmt bypasses the FIFO if ``fifo_count`` is zero, no read is in
    flight, the hold register is empty and the output register is taking.
    Otherwise it is written into the FIFO.
+
+Rule 3 looks stricter than needed, but a read started whenever the hold
+register is empty would, with the output register stalled and a read already
+in flight, bring a second report with nowhere to go.
 
 Reports therefore leave in the order of their lookups, and a report can never
 overtake one waiting in the FIFO or its read stage. The hold register and a
@@ -452,37 +522,50 @@ Clear level    core to     one level, 1 from the core's first reset edge until i
                fabric      through its own ``rse_sync``
 =============  ==========  ================================================================
 
-Both handshakes run continuously. After its own reset each side waits before
-it takes part again:
+Both handshakes run continuously. After its own reset each side waits, in
+both of its roles, before it takes part again:
 
-* the fabric neither loads nor captures until 16 ``fab_clk`` edges have passed
-  with ``ahb_hresetn`` high,
-* the core loads no snapshot until its clear has ended,
-* the core captures no configuration until 16 ``core_clk`` edges after it
-  leaves reset.
+* the fabric neither loads configuration nor captures a snapshot until 16
+  ``fab_clk`` edges have passed with ``ahb_hresetn`` high,
+* the core captures configuration from the 16th ``core_clk`` edge after its
+  reset ends (E1 + 18 at the earliest, with E1 as in `Epochs, swap and
+  sweep`_),
+* the core loads snapshots only after its clear has ended (from C + 1).
 
-The waits are there because a receiver's reset drops its acknowledge, which
-lets the sender reload its bundle within about three of the sender's cycles,
-while the receiver's synchronizer may still show the old request. Each wait
-outlasts that reaction (16 fabric cycles against three core cycles, and 16
-core cycles, 15 ns, against three fabric cycles and a reload, 10 ns), so a
-capture never meets a reload. The core's configuration wait is short on
-purpose. The core holds the fabric's values long before C, so the first epoch
-after a core reset uses the programmed EPOCH_LEN and a disabled port stays
-closed when the clear ends.
+The receiver's wait matters as much as the sender's. Take a snapshot that the
+fabric has captured, with its acknowledge high. A one-cycle pulse on
+``ahb_hresetn`` drops the acknowledge and clears the fabric's request
+synchronizer, but at its next edge the fabric can sample the old request,
+still high. The core meanwhile drops its request, sees the acknowledge low, and
+loads a new snapshot within about three core cycles. A fabric that captured
+at once would now take the new bundle while it changes, and a mix of two
+snapshots would clear the stale flag and become readable. Each wait must
+therefore cover at least three edges of the other clock. The fabric's 16 cycles
+(40 ns) cover three core cycles, the core's 16 cycles (15 ns) cover three
+fabric cycles (7.5 ns), and the clear (at least 128 core cycles) does too. This
+assumes that ``core_clk`` runs at no less than 3/16 of the ``fab_clk``
+frequency and ``fab_clk`` at no less than 3/16 of the ``core_clk`` frequency,
+which holds in ``func`` and in ``shift``.
 
-One round of a handshake takes two synchronizations on each side plus a cycle
-each to respond, about 4 x 0.94 ns on the core side and 4 x 2.5 ns on the
-fabric side, twice over: about 27.5 ns, or 29 core cycles. A register write
-waits at most one round and one capture, about 34 core cycles, and a snapshot
-is at most about 40 core cycles old when it is read. We state the bound as 64
-core cycles in both directions, with both clocks at their functional periods.
+The core's configuration wait is short on purpose. The core holds the
+fabric's values long before C, so the first epoch after a core reset uses the
+programmed EPOCH_LEN and a port that software has disabled stays closed when
+the clear ends.
 
-The fabric keeps a ``stale`` flag, set by its reset and while the synchronized
-clear level is 1, and cleared when a snapshot is captured while that level is
-0. While it is set, the counters and EPOCH read 0, STATUS.CLEAR_BUSY reads 1
-and STATUS.ACTIVE_GEN reads 0. Without it, the fabric would go on showing the
-old counters and an idle clear after a core reset alone.
+We state the crossing bound as 64 core cycles in both directions, with both
+clocks at their functional periods: a register write reaches the core's copy
+within 64 core cycles of landing, and a snapshot is at most 64 core cycles old
+when it is read. A unit simulation of ``rse_cdc`` alone at 0.94 and 2.5 ns
+measured at most 22 core cycles for a write and 24 core cycles for the age of
+a snapshot. That simulation is not one of the make targets. The testbench
+checks the 64-cycle bound in every run.
+
+The fabric keeps a ``stale`` flag, set by its reset and at every edge at which
+the synchronized clear level is 1, and cleared when a snapshot is captured
+while that level is 0. STATUS.CLEAR_BUSY reads the flag ORed with the
+synchronized clear level. While the flag is set, the counters and EPOCH read
+0 and STATUS.ACTIVE_GEN reads 0. Without the flag, the fabric would go on
+showing the old counters and an idle clear after a core reset alone.
 
 
 Resets
@@ -559,43 +642,47 @@ Outline
 -------
 
 The outline is a 1.5:1 rectangle, long east-west, sized at 50% utilization
-from the first synthesis and fixed at RTL freeze. Until that synthesis we size
-it from the first estimate of about 34,000 synthesized cells. The cell areas
-below are from the ASAP7 L-flavour LEF and Liberty.
+from synthesis and fixed at RTL freeze. The floorplan script takes the
+synthesized cell area, counts every flop at the size of the scan flop that
+replaces it (``SDFHx1``, 0.3645 um2, for ``DFFHQNx1``, 0.2916 um2), adds the
+macros and divides by 0.50. It builds the die from whole sites and row pairs
+as 0.81N x 0.54N um, with the core 1.08 um inside it on the west and east and
+2.16 um on the north and south (which puts the south edge of the core, and the
+FIFO macros' pins, on the M4 track pitch), and takes the smallest N that gives
+the area.
 
-========================================  ======  ==================================  ==========
-Cells                                     Count   Area each (um2)                     Area (um2)
-========================================  ======  ==================================  ==========
-Flops (DFFHQNx1)                          7,100   0.2916                              2,070
-XOR2 and XNOR2 (hash trees, compares)     9,700   0.1312 (XOR2xp5)                    1,273
-Clock gates (ICGx1)                       60      0.2624                              16
-Other logic                               17,140  0.0714 mean of NAND2xp5 40%,        1,225
-                                                  AO22x1 15%, AOI22xp5 10%,
-                                                  INVx1 20%, BUFx2 15%
-Synthesized cells                         34,000  0.135 mean                          4,583
-Flops at scan-flop size (SDFHx1, 0.3645)                                              +518
-Filter macros (8.36 x 33.6 um)            16                                          4,494
-FIFO macros (8.36 x 28.0 um)              4                                           936
-Total for utilization                                                                 10,531
-========================================  ======  ==================================  ==========
+The figures below come from ``make synth`` and ``make place``. The two runs at
+depth 8 are the first synthesis and placement, made just before the window
+was moved to the ``dec`` edge. The run at depth 12 is ``make synth`` on the
+present RTL. Cell counts exclude macros and taps, and the placed cell area
+counts the scan flops.
 
-The flop count adds up the registers of the units: about 1,070 per input
-stage, 1,070 in the test pipeline, 1,530 in the eight partitions (mostly retry
-registers), 530 in the hold and output registers, 490 in the window, 440 in
-the crossings, 290 in the formatter, 280 in ``sel``, 144 in the counters, 110 in
-the epoch controller and 94 in the AHB slave. The XOR count is the hash
-(4,354 per pipeline, from the CRC matrix) plus about 1,000 for the merge,
-window and retry-word compares.
+====================  ======  ======  ======  ===========  ===========  ==========================
+Run                   Depth   Cells   Flops   Clock gates  Cell area    Outline
+                                                           (um2)
+====================  ======  ======  ======  ===========  ===========  ==========================
+``make synth``        8       29,376  6,931   43           4,282.9      N = 222, 179.82 x 119.88
+``make place``        8       29,308  6,931   43           4,792.1      as above
+``make synth``        12      29,921  7,164   47           4,394.0      N = 223, 180.63 x 120.42
+====================  ======  ======  ======  ===========  ===========  ==========================
 
-At 50% the core needs 10,531 / 0.5 = 21,063 um2. The floorplan script builds
-the die from whole sites and row pairs as 0.81N x 0.54N um with the core 1.08
-um inside it, and the smallest N that gives the area is 223. That is a die of
-180.63 x 120.42 um and a core of 178.47 x 118.26 um (21,106 um2, 49.9%). This
-outline is an estimate. It is replaced by the one computed the same way from
-the measured synthesis area, and then frozen. Standard cells fill about 33% of
-the core area left beside the macros at the start, and placement buffers, hold
-buffers, the clock tree and taps bring the design towards the 50,000 placed
-cells of the requirements.
+For the first synthesis, at ``WINDOW_DEPTH`` 8, the flow printed
+(4,788.0 um2 of cells with scan flops + 5,430.7 um2 of macros) / 0.50 =
+20,437 um2. The smallest N is 222, which gives a die of 179.82 x 119.88 um and
+a core of 177.66 x 115.56 um (20,530 um2, 49.8%). The placed design so far has
+this outline. At the default depth of 12 the same rule needs
+(4,916.2 + 5,430.7) / 0.50 = 20,694 um2 and gives N = 223, a die of
+180.63 x 120.42 um and a core of 178.47 x 116.10 um (20,720 um2, 49.9%), which
+is what ``make floorplan`` builds from the present RTL. The outline is fixed
+at RTL freeze from the synthesis of the frozen RTL.
+
+The planned size is therefore the measured count, about 30,000 cells, and
+not the 50,000 placed cells that the requirements name. Before the first
+synthesis we had estimated 34,000 synthesized cells, to be brought near 50,000
+by placement buffers, hold buffers, the clock tree and scan, but that estimate
+was high and ASAP7 synthesis found fewer cells. Placement ended 68 cells below
+synthesis, and the clock tree and hold buffers are not in these counts yet.
+Nothing is padded or cut to reach 50,000.
 
 Regions
 -------
@@ -677,8 +764,8 @@ every rail and strap crossing. Power enters only on M7, at feed sites on a 50
 um lattice for each rail. The VDD lattice passes through the die centre and the
 VSS lattice is offset from it by 25 um in x and in y. A feed site's block pins
 are the rail's M7 strap segments inside an 8 x 8 um square, and these pins are
-the M7 feed-point list of the hand-off. With the estimated outline there are 9
-VDD and 8 VSS sites.
+the M7 feed-point list of the hand-off. Both outlines above give 9 VDD and 8
+VSS sites.
 
 ======  ===========  ===========  ==========================  =============================
 Layer   Width (um)   Pitch per    Placement                   Effective sheet resistance of
@@ -763,9 +850,10 @@ about 60 mV there.
 Estimate
 --------
 
-We solved the anisotropic sheet numerically on a 0.5 um mesh over the estimated
-outline, with the loads above, the sites held at zero drop and each rail
-separately, and added the local terms by hand:
+We solved the anisotropic sheet numerically on a 0.5 um mesh over an outline
+of 180.63 x 120.42 um (first sized from the cell estimate, and the same as the
+outline at depth 12), with the loads above, the sites held at zero drop and
+each rail separately, and added the local terms by hand:
 
 ==============================================  ===========  ===========
 Term                                            VDD (mV)     VSS (mV)
@@ -833,7 +921,7 @@ ps) and are replaced by placed timing.
      - 156-bit compare, grant, 270-bit select fanout
      - about 450 ps
    * - ``ra`` to the match registers
-     - 14-bit compares over 8 entries and 3 stages, OR
+     - 14-bit compares over 12 window entries and 2 stages, OR
      - about 300 ps
    * - ``sel`` to ``ra``, ``dec`` to ``wq``
      - up to 70 um from the core band to a channel
@@ -847,6 +935,13 @@ ps) and are replaced by placed timing.
    * - loop ``dec`` to ``dec``
      - insert AND match, OR, AND4, setup, uncertainty
      - about 180 ps
+
+Placed timing (``make place`` at depth 8, placement parasitics, SS with 5% OCV
+and the macros derated by 10%) gives a worst ``core_clk`` setup slack of
++90 ps, on the acceptance tag in ``rse_merge``, with the FIFO count next at
++95 ps. The worst ``h1`` endpoint has +131 ps. These figures rest on placement
+parasitics and the typical-only macro view, so they are estimates until the
+routed run.
 
 The path through the macros, about 670 ps from read clock to a register in the
 core band, is split by ``rb`` into a macro side of about 470 ps and a transport
@@ -891,9 +986,12 @@ EPOCH and STATUS read back and compared with the model.
        the activity for the power analysis.
    * - ``test=filter``
      - The same message again at every distance from 1 to 12, four bits set
-       by four lookups at chosen distances from one and both pipelines, every
-       lookup reading the word that the lookup four ahead writes, and dense
-       collisions in a small index space with report stalls.
+       by four lookups at chosen distances from one and both pipelines,
+       streams in which every lookup reads one word of one macro while the
+       inserts wait in the retry registers, flows inserted late in an epoch
+       and probed after the next sweep of their generation, lookups granted in
+       the last cycles of an epoch, and dense collisions in a small index
+       space with report stalls.
    * - ``test=epoch``
      - EPOCH_LEN at 0, 1, 255, 256, 257 and others, one write in each epoch
        and two in one, flows sent again after two idle swaps (also with
@@ -909,8 +1007,9 @@ EPOCH and STATUS read back and compared with the model.
        swap after the clear.
    * - ``test=fabric_reset``
      - The register map and the AHB-Lite rules during traffic, and five fabric
-       resets, one of them meeting a write's data phase, each followed by a
-       write and its read-back in the first cycle after release.
+       resets of 2 to 6 ``fab_clk`` cycles, one of them meeting a write's data
+       phase, each followed by a write and its read-back in the first cycle
+       after release.
    * - ``test=random``, seeds 1 to 4
      - Six phases of random traffic, ``rpt_ready`` rates and register writes.
    * - ``make sim-depths``
@@ -918,51 +1017,103 @@ EPOCH and STATUS read back and compared with the model.
 
 Scan shift through every chain and the four-state check that no control
 output is unknown after reset are separate simulations, not part of this
-testbench, and the physical design has its own checks. The design review table in ``doc/design_review.rst`` names
-the run that covers each finding.
+testbench, and the physical design has its own checks. The design review
+table in ``doc/design_review.rst`` names the run that covers each finding.
 
 Model checking
 --------------
 
-``make model`` runs the Murphi model of the filter pipeline
-(``model/filter.m``), one rule firing per ``core_clk`` edge. It has two start
-states, checked separately so that their state spaces add rather than
-multiply. The first holds the two input stages with their buffers, ``h1`` and
-``head``, the acceptance ages, the grant and merge rules, the pointer and the
-ready flops. The second holds the lookup pipeline from ``ra`` to ``wq``, the
-macros of both generations with their retry registers, the window, the epoch
-timer, the sweeper and the clear after reset, driven by a free stream of
+``make model`` checks two Murphi models with rumur, outside CI: the filter
+pipeline cycle by cycle (``model/filter.m``) and one four-phase crossing
+(``model/crossing.m``). Each checker is compiled with ``-O2 -mcx16``, runs with
+four threads under a 300 s limit, and fails the target when it reports an
+error, runs out of time or cannot run.
+
+===============  ====================  ===========  =============
+Model            States                Rules fired  Time
+===============  ====================  ===========  =============
+``filter.m``     20,757,694            63,530,694   114 s
+``crossing.m``   1,300                 4,614        below 1 s
+===============  ====================  ===========  =============
+
+The filter model has two start states, checked separately so that their state
+spaces add rather than multiply. The first holds the two input stages with
+their buffers, ``h1``, ``head``, the acceptance tags, the ready flops, the grant
+and merge rules with the pointer, the clear after reset and the credit check
+as a free grant stall. It checks that every grant takes the oldest waiting
+event (for a merge, the reported copy is the oldest), that ties go to ingress
+first and then alternate, that the heads are never 8 or more accepting edges
+apart, that no input buffer overflows, and that no head loses more than 4
+unstalled edges. The second holds the lookup pipeline from ``ra`` to ``wq``, one
+macro per generation with its retry register, the window, the epoch
+controller, the sweeper and the clear after reset, driven by a free stream of
 granted lookups with bubbles, which includes every stream the input stages can
-give. A core reset can come at any edge in both.
+give. Each lookup carries the result of a sequential filter in grant order,
+emptied at each swap. The model fails on a lost insert, a stale hit, an insert
+or sweeper write that meets a read of its word, the sweeper and an insert on
+one write port, an insert still in a retry register when the sweep reaches it,
+a read of an unwritten word, and a window entry that survives the start of its
+generation's sweep. A core reset can come at any edge in both parts.
 
-The model fails on a lookup that misses bits its epoch set (a lost insert) or
-hits on bits its epoch never set (a stale hit), checked against a sequential
-filter in grant order, and on a grant out of acceptance order, a tie not
-decided by the pointer, a head waiting longer than the other side can hold
-events, an input buffer overflow, an insert or sweeper write that meets a read
-of its word, two writes on one port, an insert still in a retry register when
-the sweep starts, and a read of an unwritten word. Its invariants say that the
-oldest waiting event is always at a head, that the active generation's macros,
-retry registers and window hold only inserts of the current epoch, and that no
-window entry survives the start of its generation's sweep.
+The crossing model holds one sender with its request, acknowledge synchronizer
+and bundle, and one receiver with its request synchronizer, acknowledge and
+capture. Each rule firing is one edge of one clock, so the interleavings give
+every clock ratio, and either side can reset in every state. It fails on the
+capture of a mixed or unwritten bundle, on a request or acknowledge that the
+other side does not expect outside the settling after a reset, and on a state
+from which the sender's current bundle is never captured again.
 
-The model leaves out the following, each for the reason given:
+Each model was seen to fail on a copy with one rule removed, for example the
+window invalidation, the generation compare, the retry OR, the sweeper one
+edge early, round robin without tags, or the receiver's wait. The same runs
+give the limits stated elsewhere in this document. The sweeper start of
+`Epochs, swap and sweep`_ fails one edge earlier, a head distance bound of 6
+fails (see `Grant and merge rules`_), and the waits of `Counters and
+crossings`_ fail at two edges. With the stage matches taken without the
+decisions of the lookups they match, the filter model passes with the same
+state count, which is the basis of the note on the one-cycle loop.
 
-* Sizes. It has five messages over two keys, one hash, two words of three bits
-  and a window of two entries. One hash shows every forward, and a deeper
-  window only forwards bits that are already set, while two entries are fewer
-  than one epoch's inserts, so the macro and retry paths are still used.
-* ``sel``. It only delays a grant by one edge and nothing compares against it,
-  so the model grants straight into ``ra`` and moves the swap and the sweep
-  start by the same edge.
-* The epoch floor. The model clears two words, so it lets a swap come as soon
-  as the sweep has ended instead of after 256 edges.
-* The report path, the FIFO and the credit, whose only effect on the filter is
-  a grant bubble, which the free lookup stream contains. The counters, the
-  report contents, the AHB slave and the crossings are not in this model.
+The decisions that the models needed are the following. Ready is set when the
+input buffer holds at most one entry after the edge, whether or not it pops at
+the next. A forward match needs the same generation and the same full index.
+Each wait after a reset is counted in edges of the other side's clock, and
+three is the least that holds (two fails). The sweeper, the clear and the
+insert path never need one write port at the same edge, so the RTL has no
+priority between them.
 
-The crossing handshake under a reset on either side has no Murphi model yet.
-``test=core_reset`` and ``test=fabric_reset`` check it at the ports.
+The filter model leaves out the following:
+
+* Sizes. The input stages see two message values, which give every pattern of
+  equal and different heads. The pipeline has one hash, five messages and one
+  macro per generation of two words of three bits. Four hashes only add an
+  AND of independent results, the split of a partition into two macros is
+  address decoding, and five messages are the fewest that give five
+  back-to-back misses on alternating words.
+* The window depth. The window has two entries. Every valid entry is an insert
+  of the current epoch, so a deeper window only forwards bits that are already
+  set, and a window holding a whole epoch would hide faults in the macro and
+  retry paths. The model pushes the window one edge after ``dec`` and compares
+  with the lookup in ``dec`` instead. Both arrangements cover M - 3 alike.
+* The split start states. The two parts meet only in the grant stream, and
+  checked together they would reach about 10^11 states.
+* ``sel``, which only delays a grant. The model grants into ``ra`` and places
+  its swap one edge later, at S + 1. Its sweeper writes its first word at
+  S + 8, one edge earlier than the RTL.
+* The epoch floor, scaled to 9 edges for a sweep of two words.
+* The counters, the report path, the FIFO and its credit (a grant bubble,
+  which the free stream contains), payload, the epoch number, the CTRL enables,
+  clock gating, scan and the transport stages.
+
+The crossing model leaves out the following:
+
+* The second crossing and the clear level. The two crossings share nothing but
+  the resets, and the clear level is a single synchronized level.
+* The crossing bound of 64 core cycles, which needs real time.
+* Its timing assumptions. A bundle is assumed to settle within one period of
+  either clock, which the one-core-period maximum delay on crossing paths
+  gives, and a level that changes at an edge is seen at that edge or the next,
+  which covers the first synchronizer flop resolving either way. A held reset
+  is the same state repeated.
 
 
 References

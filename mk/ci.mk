@@ -9,7 +9,7 @@ CI_OUT := $(BUILD)/ci
 ci: ci-function place ci-early check
 
 ci-function:
-	signoff run signoff/rse.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/rse.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 ci-early: place
 	signoff run signoff/rse.toml -j $(THREADS) --early $(PLACE_ODB) --out $(CI_OUT)/early

@@ -1,0 +1,124 @@
+==================================
+Goshenite-RSE integration notes
+==================================
+
+The chip carries eight instances of ``rse``, one per ingress and egress
+pipeline pair. Each is a flat hard block on the reduced ASAP7 stack (M1 to M7,
+nothing above), placed under the top's inter-pipeline buses on M7. These notes
+give what the top needs to place, clock, power and time the block. The ports
+themselves are specified in ``doc/interface.rst`` and the design in
+``doc/plan.rst``.
+
+Hand-off views
+==============
+
+The views are written from the routed database of the block. The design has
+not been routed yet, so none of them exists at the time of writing, and the
+figures on this page come from synthesis and placement.
+
+============================  ==============================================================
+View                          Contents
+============================  ==============================================================
+GDS                           the routed block, with no shape above M7
+LEF abstract                  outline, pins on M4 (west, east) and M5 (north, south), M7
+                              obstructions drawn as the real shapes, M7 power pins at the
+                              feed sites, on the reduced stack
+Liberty                       timing models of the block at the SS and FF corners
+Netlist                       the final Verilog netlist, scan chains stitched
+SPEF                          parasitics extracted from the routed database
+SDC                           constraints by mode, ``func`` and ``shift``
+Feed-point list               the M7 power pins, one line per site (below)
+============================  ==============================================================
+
+Outline
+=======
+
+The outline is a 1.5:1 rectangle, long east-west, at 50% utilization, and is
+fixed at RTL freeze. At the present ``WINDOW_DEPTH`` of 12, ``make floorplan``
+builds a die of 180.63 x 120.42 um. The placed design so far, at depth 8, has
+179.82 x 119.88 um. The top should plan for the larger and take the frozen
+value from the abstract.
+
+Clocks and resets at the boundary
+=================================
+
+Every clock and reset enters on the north edge near its centre. No port runs
+on a divided clock, and no clock is generated inside the block.
+
+===============  ============================================================================
+Port             Requirement at the boundary
+===============  ============================================================================
+``core_clk``     941 ps (1.0625 GHz). Also clocks all 20 macros, ungated.
+``fab_clk``      2.5 ns (400 MHz), asynchronous to ``core_clk``. Each frequency must be at
+                 least 3/16 of the other, which the crossings' waits after reset need.
+``core_rst_n``   active low, may be asserted asynchronously, synchronized inside by two
+                 flops. ``core_clk`` must run for at least four cycles while it is low.
+``ahb_hresetn``  the AHB HRESETn, active low, released synchronously to ``fab_clk`` and
+                 timed as an AHB input (1.25 ns). It has no synchronizer inside.
+``scan_en``,     0 in functional use. In ``shift`` both clocks run at 10 ns with both at 1,
+``test_mode``    and ``test_mode`` makes ``core_rst_n`` drive the core reset directly.
+===============  ============================================================================
+
+Each reset acts on its own domain alone. A core reset empties the pipeline and
+clears the filter for 130 cycles while traffic waits, and the fabric registers
+keep their values. A fabric reset returns the registers to their defaults
+while traffic goes on. The two clocks meet only in crossings inside the block,
+which its own constraints bound to one core period. There are
+eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the
+``fab_clk`` flops alone and no chain crosses domains.
+
+The M7 reservation
+==================
+
+The top reserves every third M7 track over the whole outline. M7 tracks lie at
+x = 0.016 + 0.064k um from the die origin, and the tracks with k divisible by
+3 are the top's. The block keeps every M7 shape, its straps included, at
+least 48 nm from the centre of a reserved track, so the top can draw its 32 nm
+wires there at minimum spacing. The abstract draws the block's M7 shapes as
+they are rather than as one blanket obstruction, so the reserved tracks stay
+open to the top's router. The routed-database check ``make check-m7-reserved``
+enforces the 48 nm band. Nothing of the block is drawn above M7.
+
+Feed points
+===========
+
+Power enters only on M7, at feed sites on a 50 um lattice for each rail. The
+VDD lattice passes through the die centre, and the VSS lattice is offset from
+it by 25 um in x and in y. A site's block pins are the rail's M7 strap
+segments inside an 8 x 8 um square centred on it. Both outlines above give 9
+VDD sites (3 columns by 3 rows) and 8 VSS sites (4 by 2). ``make floorplan``
+writes the list as ``rse_feed_sites.txt`` beside its results, one site a line:
+net, layer, centre x and y in um from the die origin, and the number of strap
+segments in the square.
+
+The block draws about 130 mA at 0.70 V at full rate (about 35 mW of logic, 48
+mW in the filter macros and 8 mW in the FIFO macros, all estimates), or 15 to
+17 mA per site. Its static IR limit of 2.5% (17.5 mV) is counted from the feed
+sites. The top's own drop down to the sites adds to it, so the chip's IR
+budget is divided between the levels, with 2.5% given to the block.
+
+Port budgets
+============
+
+Every port is registered at the pin inside the block. A budget is the top's
+share of the period: the input delay on every input and the output delay on
+every output of the interface, counted from the mean clock arrival at the port
+registers, so a ready signal gets the same share as the data it answers.
+Minimum delays are zero. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 10 fF.
+
+==================  ==================================  ======  =====  ======  ==========
+Interface           Ports                               Clock   Side   Layer   Budget
+==================  ==================================  ======  =====  ======  ==========
+Ingress events      ``ig_evt_*``                        core    west   M4      425 ps
+Egress events       ``eg_evt_*``                        core    east   M4      470 ps
+Reports             ``rpt_*``                           core    south  M5      375 ps
+AHB-Lite slave      ``ahb_*``, ``ahb_hresetn``          fabric  north  M5      1.25 ns
+Reset and test      ``core_rst_n``, ``scan_en``,        none    north  M5      470 ps
+                    ``test_mode``, ``scan_*``
+==================  ==================================  ======  =====  ======  ==========
+
+In ``shift`` every port has 3.0 ns of the 10 ns period. The block keeps the
+rest of each period, for example 941 - 425 - 28 = 488 ps on the ingress side
+after the 28 ps setup uncertainty. ``core_rst_n`` is bounded to one core
+period and has no hold check.
