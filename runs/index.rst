@@ -43,3 +43,11 @@ cells without macros, taps or fill.
      - 0 (global route probe)
      - not run
      - 4,792
+   * - `place-3 <place-3.rst>`_
+     - placement
+     - +116.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 4,914

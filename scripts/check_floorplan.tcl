@@ -256,15 +256,31 @@ proc main {} {
   }
   lappend ::notes "reserved M7 tracks: [llength $reserved]"
 
-  # Scan: every flop without an asynchronous reset is a scan flop. Once
-  # any scan input is driven, every chain runs from scan_in to scan_out.
+  # Scan: every flop without an asynchronous reset is a scan flop, except
+  # the synchronizers (the instances that hold a meta register), which stay
+  # off the chains. Once any scan input is driven, every chain runs from
+  # scan_in to scan_out.
+  set synchronizers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {^(.*\.)meta(\$.*)?$} [$inst getName] -> prefix]} {
+      lappend synchronizers $prefix
+    }
+  }
   set plain 0
   set scan 0
   set stitched 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set synchronizer 0
+    foreach prefix $synchronizers {
+      if {[string first $prefix [$inst getName]] == 0} {
+        set synchronizer 1
+      }
+    }
     if {[string match DFFHQN* $master] || [string match DFFHQx* $master]} {
-      incr plain
+      if {!$synchronizer} {
+        incr plain
+      }
     } elseif {[string match SDFH* $master]} {
       incr scan
       set si [[$inst findITerm SI] getNet]

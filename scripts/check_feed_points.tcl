@@ -1,0 +1,208 @@
+# M7 feed-point list of rse against the VDD and VSS pins
+# Usage: RSE_ROOT=. RSE_ODB=routed.odb RSE_FEED_SITES=rse_feed_sites.txt [RSE_ABSTRACT=out.lef]
+#        openroad -exit scripts/check_feed_points.tcl
+# With RSE_ABSTRACT the pins come from a LEF abstract written there from the
+# database, else from the database itself. With RSE_PLANT=copy.txt it only
+# writes a copy of the list with one site moved 10 um east.
+
+set check check_feed_points
+set failures {}
+
+proc miss {message} {
+  lappend ::failures $message
+}
+
+proc read_text {path} {
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Sites: net layer x y segments, in um from the die origin
+proc read_sites {path} {
+  set sites {}
+  set number 0
+  foreach line [split [read_text $path] "\n"] {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*(VDD|VSS)\s+(M\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\d+)\s*$} $line -> net layer x y segments]} {
+      error "$path line $number is not a feed site: $line"
+    }
+    lappend sites [list $net $layer $x $y $segments]
+  }
+  if {[llength $sites] == 0} {
+    error "$path lists no feed site"
+  }
+  return $sites
+}
+
+proc plant {path} {
+  set sites [read_sites $::env(RSE_FEED_SITES)]
+  lassign [lindex $sites 0] net layer x y segments
+  lset sites 0 [list $net $layer [format %.3f [expr {$x + 10.0}]] $y $segments]
+  set handle [open $path w]
+  foreach site $sites {
+    puts $handle [join $site " "]
+  }
+  close $handle
+  puts "$::check: planted the $net site at $x $y um 10 um east in $path"
+}
+
+# Supply pins from a LEF abstract: net layer left bottom right top, in um.
+# The abstract's origin is the die's lower-left corner, as is the list's.
+proc abstract_pins {path} {
+  set pins {}
+  set net ""
+  set layer ""
+  set number 0
+  foreach line [split [read_text $path] "\n"] {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set net [lindex $words 1]
+        set layer ""
+      }
+      END {
+        if {$net ne "" && [lindex $words 1] eq $net} {
+          set net ""
+        }
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$net in {VDD VSS}} {
+          if {![regexp {^\s*RECT\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;\s*$} $line -> left bottom right top]} {
+            error "$path line $number is not a plain pin rectangle: $line"
+          }
+          lappend pins [list $net $layer $left $bottom $right $top]
+        }
+      }
+      POLYGON {
+        if {$net in {VDD VSS}} {
+          error "$path line $number: supply pin drawn as a polygon"
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc database_pins {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pins {}
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list $net_name [[$box getTechLayer] getName] \
+          [expr {double([$box xMin] - [$die xMin]) / $dbu}] [expr {double([$box yMin] - [$die yMin]) / $dbu}] \
+          [expr {double([$box xMax] - [$die xMin]) / $dbu}] [expr {double([$box yMax] - [$die yMin]) / $dbu}]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc main {} {
+  if {[info exists ::env(RSE_PLANT)] && $::env(RSE_PLANT) ne ""} {
+    plant $::env(RSE_PLANT)
+    return
+  }
+  source $::env(RSE_ROOT)/flow/rse_grid.tcl
+  set half [expr {$feed_size / 2.0}]
+  set sites [read_sites $::env(RSE_FEED_SITES)]
+
+  if {![file exists $::env(RSE_ODB)]} {
+    error "no database at $::env(RSE_ODB)"
+  }
+  read_db $::env(RSE_ODB)
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    error "no block in $::env(RSE_ODB)"
+  }
+  if {[info exists ::env(RSE_ABSTRACT)] && $::env(RSE_ABSTRACT) ne ""} {
+    write_abstract_lef -bloat_factor 0 $::env(RSE_ABSTRACT)
+    set pins [abstract_pins $::env(RSE_ABSTRACT)]
+    puts "$::check: pins read from the abstract $::env(RSE_ABSTRACT), written from $::env(RSE_ODB)"
+  } else {
+    set pins [database_pins $block]
+    puts "$::check: pins read from the database $::env(RSE_ODB), no abstract"
+  }
+
+  # Every pin lies inside a listed site of its own net, on M7
+  set tolerance 0.0005
+  set found {}
+  set counts {VDD 0 VSS 0}
+  foreach pin $pins {
+    lassign $pin net layer left bottom right top
+    dict incr counts $net
+    if {$layer ne "M7"} {
+      miss [format "%s pin at %.3f %.3f um is on %s, not M7" $net $left $bottom $layer]
+    }
+    set home ""
+    foreach site $sites {
+      lassign $site site_net site_layer x y
+      if {$site_net eq $net && $site_layer eq $layer &&
+          $left >= $x - $half - $tolerance && $right <= $x + $half + $tolerance &&
+          $bottom >= $y - $half - $tolerance && $top <= $y + $half + $tolerance} {
+        set home "$net $x $y"
+        break
+      }
+    }
+    if {$home eq ""} {
+      miss [format "%s pin %.3f %.3f to %.3f %.3f um is at no listed site" $net $left $bottom $right $top]
+    } else {
+      dict incr found $home
+    }
+  }
+
+  # Every listed site has the pins that the list gives it
+  set listed {VDD 0 VSS 0}
+  set seen {}
+  foreach site $sites {
+    lassign $site net layer x y segments
+    dict incr listed $net
+    if {[dict exists $seen "$net $x $y"]} {
+      miss "$net site at $x $y um is listed twice"
+    }
+    dict set seen "$net $x $y" 1
+    set count [expr {[dict exists $found "$net $x $y"] ? [dict get $found "$net $x $y"] : 0}]
+    if {$count == 0} {
+      miss "$net site at $x $y um has no pin"
+    } elseif {$count != $segments} {
+      miss "$net site at $x $y um has $count pins, the list gives $segments"
+    }
+  }
+  foreach net {VDD VSS} {
+    puts "$::check: $net sites [dict get $listed $net], pins [dict get $counts $net]"
+    if {[dict get $listed $net] == 0 || [dict get $counts $net] == 0} {
+      miss "$net has no feed site or no pin"
+    }
+  }
+}
+
+if {[catch {main} message]} {
+  puts "$check: FAIL: cannot check: $message"
+  exit 1
+}
+if {[info exists ::env(RSE_PLANT)] && $::env(RSE_PLANT) ne ""} {
+  exit 0
+}
+foreach failure [lrange $failures 0 29] {
+  puts "$check: FAIL: $failure"
+}
+if {[llength $failures] > 0} {
+  puts "$check: [llength $failures] misses"
+  puts "$check: FAIL"
+  exit 1
+}
+puts "$check: PASS"

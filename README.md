@@ -22,18 +22,18 @@ test north.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 28 ps | 941 ps | placed WNS +90.3 ps, TNS 0 (estimate: macro paths rest on a typical view) | `make place`, runs/place-2.rst |
-| Fabric clock | 2.5 ns | placed, met | `make place` |
+| Core clock, setup at SS with 5% OCV, 28 ps | 941 ps | placed WNS +116.7 ps, TNS 0 (estimate: macro paths rest on a typical view) | `make ci` at 588ce4b, runs/place-3.rst |
+| Fabric clock | 2.5 ns | placed, met (worst AHB output +605.8 ps) | `make ci` at 588ce4b |
 | Hold at FF | 0 ps or better | not yet judged (no clock tree) | |
-| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, `make ci` |
-| Latency without contention | at most 13 cycles | 9 | bench `test=workload` |
-| Cells | about 50,000 planned | 29,921 synthesized at WINDOW_DEPTH 12 | `make synth` |
-| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die at depth 12 | `make floorplan` |
-| SLVT share | at most 32% | 0.5% placed | `make place` |
+| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, `make ci` at 588ce4b |
+| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, `make ci` at 588ce4b |
+| Cells | about 50,000 planned, corrected to the measured count in doc/plan.rst | 29,921 synthesized, 29,763 placed at WINDOW_DEPTH 12 | `make ci` at 588ce4b, runs/place-3.rst |
+| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 50.6% placed | `make ci` at 588ce4b, runs/place-3.rst |
+| SLVT share | at most 32% | 0.3% placed | `make ci` at 588ce4b, runs/place-3.rst |
 | Static IR drop | at most 2.5% | not yet measured (derivation in doc/plan.rst) | |
-| Metal | M1 to M7, reserved M7 tracks empty | blockages drawn on every reserved track; not yet routed | `make check` |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `make ci` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | `make ci` |
+| Metal | M1 to M7, reserved M7 tracks empty | blockages drawn on all 941 reserved tracks; not yet routed | `make check` in `make ci` at 588ce4b |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `make ci` at 588ce4b |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | `make ci` at 588ce4b |
 
 ## Status
 
