@@ -74,9 +74,13 @@ module rse_input_stage (
     logic [191:0] entry_event;
     logic [3:0]   entry_tag;
 
+    // The free entry at the write pointer takes the port's data at every edge
+    // while ready is high, accepted or not, so the gate's enable comes from
+    // flops alone. A port input has no time left ahead of a clock gate that
+    // sits early in the clock tree.
     rse_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (accept & (in_write_pointer == 1'(k))),
+      .enable      (ready & (in_write_pointer == 1'(k))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
