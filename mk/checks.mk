@@ -21,7 +21,7 @@ PROJECT_CHECKS := check-m7-reserved check-gds-layers check-slvt-share check-util
                   check-port-clocks check-feed-points check-x-after-reset check-targets
 PROJECT_CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS))
 
-.PHONY: project-checks project-checks-bad $(PROJECT_CHECKS) $(PROJECT_CHECKS_BAD)
+.PHONY: check-bad project-checks project-checks-bad $(PROJECT_CHECKS) $(PROJECT_CHECKS_BAD)
 
 # Every check runs, and the list fails if any of them failed
 project-checks:
@@ -147,3 +147,16 @@ check-targets-bad:
 	$(call expect_fail,check_targets,\
 	  RSE_ODB=$(CHECK_ROUTED) RSE_PLANT=$(CHECKS_BAD)/targets.odb $(CHECK_OPENROAD) scripts/check_targets.tcl,\
 	  RSE_ODB=$(CHECKS_BAD)/targets.odb $(CHECK_OPENROAD) scripts/check_targets.tcl)
+
+# The floorplan check on a copy with one filter macro facing the wrong way:
+# passes only when the check fails there
+check-bad:
+	mkdir -p $(BUILD)/checks/bad
+	RSE_ODB=$(PLACE_ODB) RSE_PLANT=$(BUILD)/checks/bad/floorplan_flipped.odb $(OPENROAD_RUN) tests/cases/flip_macro.tcl
+	RSE_ODB=$(BUILD)/checks/bad/floorplan_flipped.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/checks/bad/check_floorplan.log 2>&1; \
+	status=$$?; grep "^check_floorplan: FAIL" $(BUILD)/checks/bad/check_floorplan.log | head -5; \
+	if [ $$status -ne 0 ] && grep -q "^check_floorplan: FAIL" $(BUILD)/checks/bad/check_floorplan.log; then \
+	  echo "check_floorplan: failed on the bad input, as it must"; \
+	else \
+	  echo "check_floorplan: did not fail on the bad input"; exit 1; \
+	fi

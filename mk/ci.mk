@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function place ci-early check
+ci: ci-function place ci-early check check-bad
 
 ci-function:
 	signoff run signoff/rse.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
