@@ -618,6 +618,14 @@ pipeline from ``ra`` to ``dec``, the retry registers, fmt, the hold and output
 registers, the window entries and both sides of each bundle. Control flops are
 not gated.
 
+A clock gate sits early in the clock tree, so its enable must arrive well
+before the registers' mean clock arrival. The event valid inputs, with 425 and
+470 ps of their 941 ps already spent outside, cannot make that, so the input
+buffer entries are gated by flops alone: the free entry at the write pointer
+loads the port's data at every edge while ready is high, whether or not an
+event is handed over, and the write pointer and the entry count move only on
+a handshake.
+
 The synchronizers are ``u_core_reset`` (two flops with asynchronous reset, not
 scanned) and one ``rse_sync`` on each of the four handshake signals and the
 clear level. Every other flop uses a synchronous reset or none, so every other
