@@ -63,6 +63,12 @@ set_output_delay {*}$core -min 0 $report_outputs
 set_input_delay {*}$core -max 3000 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
+# test_mode takes core_rst_n around the reset synchronizer, so in this mode
+# the synchronizer's two flops drive nothing but the unselected input of the
+# test-mode mux. Their removal check against the tester's reset edge is not a
+# path that shifts, and is dropped; recovery is still checked.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset.*/RESETN}]
+
 # Fabric clock interfaces
 set fabric [at_mean_arrival fab_clk]
 

@@ -99,8 +99,11 @@ need one are still open.
      - The routed run (``make final``) with M7 wires on free tracks and no
        router violations, and ``make check-m7-reserved``
        (``scripts/check_m7_reserved.tcl``), which ``make
-       check-m7-reserved-bad`` must see fail on a shape placed in a band. Open:
-       the routed run has not happened yet.
+       check-m7-reserved-bad`` must see fail on a shape placed in a band. On
+       the first routed runs (``runs/route-b.rst``, ``runs/signoff-base1.rst``)
+       M7 carried 510 um of signal wire, the router left no violation, no M7
+       shape came within 48 nm of the 941 reserved centres, and the check
+       failed on a copy with one wire planted 8 nm from a centre.
    * - R7
      - A report waits in the FIFO's read stage when the pointers meet, and
        the next report bypasses into the output register at the same edge. One
@@ -154,7 +157,8 @@ need one are still open.
      - ``make kit`` (the kit script stops if a removed layer is still named).
        ``make check-gds-layers`` (``scripts/check_gds_layers.py``) on the
        routed GDS, which ``make check-gds-layers-bad`` must see fail on a
-       shape above M7. Open: the routed run has not happened yet.
+       shape above M7. On the GDS of ``runs/signoff-base1.rst`` it found no
+       shape on layers 75 to 95.
    * - R13
      - With a pending distance of 2 or 3, window entries beyond it never
        change an outcome, so raising ``WINDOW_DEPTH`` toward a cell count would

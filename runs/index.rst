@@ -51,3 +51,35 @@ cells without macros, taps or fill.
      - not run
      - not run
      - 4,914
+   * - `cts-a1 <cts-a1.rst>`_
+     - clock tree, stopped in repair
+     - -200.4 (before repair)
+     - -54,431
+     - -95.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - `route-b <route-b.rst>`_
+     - routed, GDS
+     - +2.1 (global route)
+     - 0
+     - +3.3 (FF, global route)
+     - 0
+     - 0 (router)
+     - 5,829 after the tree, with hold buffers
+   * - `signoff-b <signoff-b.rst>`_
+     - sign-off on route-b
+     - +19.0
+     - 0
+     - -55.0 (shift removal), then +3.1
+     - 0
+     - 141 (V1.S.3)
+     - 5,736
+   * - `signoff-base1 <signoff-base1.rst>`_
+     - routed, GDS, whole sign-off
+     - +4.6
+     - 0
+     - -8.5 (FF)
+     - 0
+     - 124 (V1.S.3)
+     - 5,719

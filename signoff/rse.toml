@@ -1,10 +1,14 @@
 include = "signoff/rse.limits.toml"
 design = "design.json"
 
+# The flow's results folder; -D results=... judges another run of the flow
+[vars]
+results = "build/flow/results/asap7/rse/base"
+
 [files]
-synth = "build/flow/results/asap7/rse/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rse/base/6_final.odb"
-gds = "build/flow/results/asap7/rse/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]

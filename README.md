@@ -20,30 +20,47 @@ test north.
 
 ## Targets and results
 
+Figures from the sign-off command come from run signoff-base1
+(runs/signoff-base1.rst): the first end-to-end `make final` on the RTL of
+commit 943050f, judged by `signoff run signoff/rse.toml`. Placement figures
+come from `make ci` at commit 588ce4b (runs/place-3.rst). Every figure that
+passes through a register file rests on the macros' typical-only views and
+is an estimate.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 28 ps | 941 ps | placed WNS +116.7 ps, TNS 0 (estimate: macro paths rest on a typical view) | `make ci` at 588ce4b, runs/place-3.rst |
-| Fabric clock | 2.5 ns | placed, met (worst AHB output +605.8 ps) | `make ci` at 588ce4b |
-| Hold at FF | 0 ps or better | not yet judged (no clock tree) | |
-| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, `make ci` at 588ce4b |
-| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, `make ci` at 588ce4b |
-| Cells | about 50,000 planned, corrected to the measured count in doc/plan.rst | 29,921 synthesized, 29,763 placed at WINDOW_DEPTH 12 | `make ci` at 588ce4b, runs/place-3.rst |
-| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 50.6% placed | `make ci` at 588ce4b, runs/place-3.rst |
-| SLVT share | at most 32% | 0.3% placed | `make ci` at 588ce4b, runs/place-3.rst |
-| Static IR drop | at most 2.5% | not yet measured (derivation in doc/plan.rst) | |
-| Metal | M1 to M7, reserved M7 tracks empty | blockages drawn on all 941 reserved tracks; not yet routed | `make check` in `make ci` at 588ce4b |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `make ci` at 588ce4b |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | `make ci` at 588ce4b |
+| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +4.6 ps after routing (estimate); +116.7 ps placed | signoff-base1; place-3 |
+| Fabric clock setup | 2.5 ns, 75 ps | met | signoff-base1 |
+| Hold, SS and FF | 0 ps or better | -8.5 ps at FF on one scan input (2 of 16,801 endpoints); open | signoff-base1 |
+| Slew and capacitance | Liberty's limits | 40 pins over 320 ps, worst 384 ps; open | signoff-base1 |
+| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, signoff-base1 |
+| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-base1 |
+| Cells | about 50,000 planned, corrected to the measured count in doc/plan.rst | 29,765 synthesized; 29,763 placed | signoff-base1; place-3 |
+| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 50.6% placed | place-3 |
+| SLVT share | at most 32% | 0.3% placed | place-3 |
+| Static IR drop | at most 2.5% per rail | 4.21% VDD, 3.96% VSS (estimate); open | signoff-base1 |
+| Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres | route-b, `make check-m7-reserved` |
+| DRC | no class beyond a stock block's | 124 markers of V1.S.3; open | signoff-base1 |
+| LVS, equivalence, crossings | pass | pass | signoff-base1 |
+| Power (workload) | | 191.2 mW (estimate) | signoff-base1 |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff-base1 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | signoff-base1 |
 
 ## Status
 
-Closed: specification, RTL, testbench with mutants and coverage, Murphi
-models, constraints for both modes, the reduced stack, the flow through
-placement with its stage gates, and placed setup timing.
+Not signed off: the sign-off command has not given SIGNOFF PASS. Its misses
+stand in `signoff/pending` with their figures: IR drop, the V1.S.3 DRC rule,
+one hold miss on a scan input, and 40 slew misses.
 
-Open: scan stitching, clock trees, routing, GDS, the full sign-off run, IR
-drop, DRC and LVS. Nothing is signed off: the sign-off command has not given
-SIGNOFF PASS.
+Closed: specification, RTL, testbench with mutants and coverage, Murphi
+models, constraints for both modes, the reduced stack, the flow from
+synthesis to GDS with eight scan chains and both clock trees, and placed
+and routed setup timing.
+
+Open: the power grid's share over the filter array, the V1 spacing markers,
+a repair stage after routing (ECO), hand-off views, and a `make signoff` run
+from a clean checkout. The RTL is not frozen yet, so the outline is not
+fixed in the limits.
 
 ## Layout
 
