@@ -11,9 +11,14 @@ set_clock_uncertainty -setup 75 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # Test controls
-# Scan shift and the reset bypass are off in functional operation.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The flow sets flow_test_ports_free and times scan_en and test_mode as
+# inputs, so that shift paths get hold repair too.
+if {![info exists ::flow_test_ports_free]} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+  # The reset bypass is off in functional operation.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -64,8 +69,12 @@ set_output_delay {*}$core -min 0 $report_outputs
 set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]
 
 # The synchronizer takes the release on a later edge, so removal is not
-# checked against the asynchronous pin.
-set_false_path -hold -from [get_ports core_rst_n]
+# checked against the asynchronous pin. The flow checks it all the same,
+# with the shift mode's timing of the pin (rse.sdc).
+if {![info exists ::flow_test_ports_free]} {
+  # Removal against the asynchronous pin is the synchronizer's to absorb.
+  set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # Fabric clock interfaces
 set fabric [at_mean_arrival fab_clk]

@@ -131,10 +131,35 @@ proc flow_ports {name} {
   return $result
 }
 
+# Synchronizers
+# rse_sync and rse_reset_sync name their first stage meta, so every flop
+# under the instance that holds a meta register belongs to a synchronizer.
+proc flow_synchronizer_prefixes {} {
+  set prefixes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {^(.*\.)meta(\$.*)?$} [$inst getName] -> prefix]} {
+      dict set prefixes $prefix 1
+    }
+  }
+  return [dict keys $prefixes]
+}
+
+proc flow_in_synchronizer {inst prefixes} {
+  set name [$inst getName]
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Scan flop swap
 # SDFH has the pins of DFFHQN of its drive plus SE and SI, so each flop is
 # rebuilt under its own name on the same nets. SE goes to scan_en now, SI
 # stays open until the chains are stitched after global placement.
+# Synchronizer flops stay plain and off the chains, so that no chain starts
+# or ends on a synchronizer stage.
 proc flow_swap_scan_flops {scan_enable_port} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -142,11 +167,12 @@ proc flow_swap_scan_flops {scan_enable_port} {
   if {$scan_enable eq "NULL"} {
     flow_fail "no net $scan_enable_port for the scan enables"
   }
+  set synchronizers [flow_synchronizer_prefixes]
   set swapped 0
   set kept {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavor] || [flow_in_synchronizer $inst $synchronizers]} {
       if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
         lappend kept $master_name
       }
@@ -239,5 +265,18 @@ proc flow_read_sdc_strict {path} {
   }
   if {[catch {uplevel #0 [list read_sdc $path]} message]} {
     error "constraints $path: $message"
+  }
+}
+
+# Setup and hold at each loaded corner, in ps
+proc flow_report_corners {label} {
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner {*}$figures]
   }
 }

@@ -4,6 +4,14 @@ source $::env(RSE_ROOT)/flow/lib.tcl
 set stage $::env(RSE_STAGE)
 set results $::env(RSE_RESULTS)
 set platform $::env(RSE_PLATFORM)
+
+# The routed design is judged one corner and one mode a session, with the
+# extracted parasitics and the sign-off constraints of that mode.
+if {$stage eq "final"} {
+  source $::env(RSE_ROOT)/flow/rse_report_final.tcl
+  exit 0
+}
+
 foreach pattern {asap7sc7p5t_*_LVT_SS_*.lib* asap7sc7p5t_*_SLVT_SS_*.lib* fakeregfile_*.lib} {
   foreach path [lsort [glob $platform/lib/NLDM/$pattern]] {
     read_liberty $path

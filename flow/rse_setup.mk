@@ -22,6 +22,13 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
+# OpenROAD times setup and hold at SS and FF. The register files have only
+# a typical view, which serves both corners under the constraints' derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(RSE_FLOW)/rse_rc.tcl
+
 # Synthesis
 # The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass make slow logic at
 # this size, so both are off and the flow's ABC speed script maps alone.
@@ -49,11 +56,34 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(RSE_FLOW)/rse_place.tcl
-
-# Scan chains are stitched by location after global placement, in
-# POST_GLOBAL_PLACE_TCL, which this flow does not set yet.
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(RSE_FLOW)/rse_scan_chains.tcl
+
+# Clock tree
+# The register files' clock pins are set aside while the tree is built and
+# hung on the register tree after it. Timing repair waits for the
+# constraints to be read again with the tree in place (rse_clock.tcl).
+export PRE_CTS_TCL = $(RSE_FLOW)/rse_clock_prepare.tcl
+export POST_CTS_TCL = $(RSE_FLOW)/rse_clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Detailed routing took up to 18 ps of hold slack from the global-route
+# figure on a few endpoints, so hold is repaired to 15 ps.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(RSE_FLOW)/rse_route_report.tcl
+
+# Finishing
+# Plain fillers close every row. Decap cells placed after routing could
+# meet the wires on M1, and the static drop is judged at sign-off, so the
+# flow's own drop analysis is off.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

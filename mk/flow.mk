@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(BUILD)/kit
 KIT_STAMP := $(KIT)/asap7/.built
-FLOW_WORK := $(BUILD)/flow
+FLOW_WORK ?= $(BUILD)/flow
 VARIANT ?= base
 RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 SDC ?= $(ROOT)/constraints/func.sdc
@@ -14,9 +14,16 @@ SDC ?= $(ROOT)/constraints/func.sdc
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-# The flow copies its SDC into the results folder, and func.sdc finds
-# common.sdc next to itself, so the flow gets a file that sources it.
-FLOW_SDC := $(FLOW_WORK)/$(VARIANT).sdc
+# The platform bars every weak cell (*xp*) for pin access. From the clock
+# tree on, the hold buffers HB1xp67 to HB4xp67 are let back in, since one of
+# them replaces several plain buffers in hold repair.
+HOLD_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+  SDF* ICG* DFFHQx4*
+
+# The flow reads the functional constraints with scan_en and test_mode left
+# free, so that shift paths are repaired too. Sign-off holds them in each mode.
+FLOW_SDC := $(ROOT)/flow/rse.sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/rse_setup.mk \
@@ -36,7 +43,7 @@ LOGS := $(FLOW_WORK)/logs/asap7/rse/$(VARIANT)
 OPENROAD_RUN = RSE_ROOT=$(ROOT) RSE_RESULTS=$(RESULTS) RSE_REPORTS=$(REPORTS) RSE_SDC=$(SDC) \
   RSE_PLATFORM=$(KIT)/asap7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: kit synth floorplan place check
+.PHONY: kit synth floorplan place check cts grt route final gds flow-report scan-shift
 
 kit: $(KIT_STAMP)
 
@@ -44,32 +51,39 @@ $(KIT_STAMP): scripts/make_kit.tcl
 	tclsh scripts/make_kit.tcl $(KIT)
 	touch $@
 
-$(FLOW_SDC): $(SDC)
-	mkdir -p $(dir $@)
-	echo "source $(SDC)" > $@
-
 # The flow scripts do not track the rse hooks, so a changed hook clears
-# the stages that run it.
-FLOW_FILES := $(wildcard $(ROOT)/flow/*.tcl) $(ROOT)/flow/rse_setup.mk
+# the stages that run it and those after them.
+FLOW_LIB := $(ROOT)/flow/lib.tcl $(ROOT)/flow/rse_setup.mk
+FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/,rse_outline.tcl rse_floorplan.tcl rse_grid.tcl rse_scan.tcl \
+  rse_taps.tcl rse_power.tcl rse_power_pins.tcl)
+PLACE_HOOKS := $(addprefix $(ROOT)/flow/,rse_scan_chains.tcl rse_place.tcl)
+CTS_HOOKS := $(addprefix $(ROOT)/flow/,rse_rc.tcl rse_clock_prepare.tcl rse_clock.tcl)
+ROUTE_HOOKS := $(ROOT)/flow/rse_route_report.tcl
+
 SYNTH_ODB := $(RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 PLACE_ODB := $(RESULTS)/3_place.odb
+CTS_ODB := $(RESULTS)/4_cts.odb
+GRT_ODB := $(RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(RESULTS)/5_route.odb
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_GDS := $(RESULTS)/6_final.gds
 
-$(SYNTH_ODB): $(KIT_STAMP) $(FLOW_SDC) $(RTL) $(ROOT)/flow/rse_setup.mk
+$(SYNTH_ODB): $(KIT_STAMP) $(FLOW_SDC) $(SDC) $(RTL) $(ROOT)/flow/rse_setup.mk
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	set -o pipefail; RSE_STAGE=synth $(OPENROAD_RUN) flow/rse_report.tcl 2>&1 | tee $(REPORTS)/rse_synth.txt
 
 synth: $(SYNTH_ODB)
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_FILES) $(KIT_STAMP)
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_LIB) $(FLOORPLAN_HOOKS) $(KIT_STAMP)
 	$(ORFS) clean_floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
 
 floorplan: synth $(FLOORPLAN_ODB)
 	set -o pipefail; RSE_STAGE=floorplan $(OPENROAD_RUN) flow/rse_checks.tcl 2>&1 | tee $(LOGS)/rse_checks_floorplan.log
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(FLOW_FILES)
+$(PLACE_ODB): $(FLOORPLAN_ODB) $(FLOW_LIB) $(PLACE_HOOKS)
 	$(ORFS) clean_place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
 
@@ -79,3 +93,61 @@ place: floorplan $(PLACE_ODB)
 
 check:
 	set -o pipefail; RSE_ODB=$(PLACE_ODB) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Stages after placement run without the flow's own dependency checks, so
+# that an RTL edit during a run cannot restart synthesis under it.
+$(CTS_ODB): $(PLACE_ODB) $(FLOW_LIB) $(CTS_HOOKS)
+	$(ORFS) clean_cts
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-cts
+
+cts: place $(CTS_ODB)
+
+$(GRT_ODB): $(CTS_ODB) $(ROUTE_HOOKS)
+	$(ORFS) clean_route
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-grt
+
+grt: cts $(GRT_ODB)
+
+$(ROUTE_ODB): $(GRT_ODB)
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: grt $(ROUTE_ODB)
+
+$(FINAL_ODB): $(ROUTE_ODB)
+	$(ORFS) clean_finish
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
+
+final: route $(FINAL_GDS)
+	set -o pipefail; $(MAKE) --no-print-directory flow-report 2>&1 | tee $(REPORTS)/rse_final.txt
+
+gds: final
+
+# Figures of the routed design: setup and hold at SS and FF in each mode,
+# one corner a session, with the extracted parasitics
+flow-report:
+	@for corner in slow fast; do for mode in func shift; do \
+	  RSE_STAGE=final RSE_CORNER=$$corner RSE_MODE=$$mode $(OPENROAD_RUN) flow/rse_report.tcl 2>&1 | grep -E '^final' || exit 1; \
+	done; done
+
+# Scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/rse_scan_chains.txt $(BUILD)/scan_shift/$(VARIANT)
+
+# Sign-off from a clean checkout: every stage to GDS, the sign-off command,
+# then the project's own checks, each a make target in SIGNOFF_SCRIPTS.
+# A failed verdict does not stop the checks; the target fails at the end.
+SIGNOFF_OUT := $(BUILD)/signoff/rse
+SIGNOFF_SCRIPTS ?= scan-shift
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/rse.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,189 @@
+# After the tree: macro clocks, port budgets, timing and hold repair
+source $::env(RSE_FLOW)/lib.tcl
+
+set block [ord::get_db_block]
+
+# Clock port at the root of a net, and whether a clock gate lies between
+proc clock_source {net} {
+  set gated 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gated]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $gated]
+    }
+  }
+  return [list "" $gated]
+}
+
+# Nets of the ungated tree of a clock, each with its driver and the place
+# of the driver
+proc ungated_tree_nets {clock} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [clock_source $net] root gated
+    if {$root ne $clock || $gated} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend found [list $net [$driver getInst] $x $y]
+  }
+  return $found
+}
+
+# Mean late arrival at the scan flops of a clock, in ps
+proc register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lindex [clock_source [[$inst findITerm CLK] getNet]] 0] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Macro clock pins on the register tree
+# The register files hold a write for 50 ps (55 ps with the derate), while a
+# flop's clock to output is about 35 ps at FF. Each macro therefore gets a
+# clock buffer of its own beside its clock pins, fed from the ungated tree
+# net within reach whose arrival comes closest to 70 ps ahead of the mean
+# register arrival, less the buffer's own delay. Each macro clock pin loads
+# 25 fF, so the buffer is strong and keeps that load off the tree.
+set macro_lead 70.0
+set buffer_delay 30.0
+set reach [flow_to_dbu 60.0]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set macro_pins {}
+foreach pin $::clock_macro_pins {
+  lassign $pin iterm net_name
+  dict lappend macro_pins [[$iterm getInst] getName] $pin
+}
+set candidates {}
+set targets {}
+dict for {macro pins} $macro_pins {
+  set net_names [lsort -unique [lmap pin $pins {lindex $pin 1}]]
+  if {[llength $net_names] != 1} {
+    flow_fail "clock pins of $macro were on several nets: $net_names"
+  }
+  set clock [lindex [clock_source [$block findNet [lindex $net_names 0]]] 0]
+  if {$clock eq ""} {
+    flow_fail "clock net [lindex $net_names 0] of $macro has no clock port"
+  }
+  if {![dict exists $candidates $clock]} {
+    set nets {}
+    foreach candidate [ungated_tree_nets $clock] {
+      lassign $candidate net driver x y
+      set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+      lappend nets [list $net $x $y $arrival]
+    }
+    if {[llength $nets] == 0} {
+      flow_fail "no ungated tree net of $clock"
+    }
+    dict set candidates $clock $nets
+    dict set targets $clock [expr {[register_arrival $clock] - $macro_lead - $buffer_delay}]
+    puts [format "clock: %s tree net target %.1f ps at SS, %d tree nets" $clock [dict get $targets $clock] [llength $nets]]
+  }
+
+  # Pins' centre
+  set pin_x 0
+  set pin_y 0
+  foreach pin $pins {
+    set box [[lindex $pin 0] getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+  }
+
+  set best ""
+  set best_error 1e18
+  set nearest ""
+  set nearest_distance 1e18
+  foreach candidate [dict get $candidates $clock] {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - [dict get $targets $clock])}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    set best $nearest
+  }
+  lassign $best net x y arrival
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_[incr ::clock_macro_count]"]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block "clknet_macro_$::clock_macro_count"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $macro_net
+  foreach pin $pins {
+    [lindex $pin 0] connect $macro_net
+  }
+  puts [format "clock: %s on %s through %s, %.1f ps at SS, %.1f um away" $macro [$net getName] \
+    [$buffer getName] $arrival [flow_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+}
+global_connect
+
+# Port budgets from the mean arrival
+# The constraints are read again with the tree built, so that every port
+# delay counts from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(RSE_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+flow_report_corners "clock tree"
+
+# Setup and hold repair at both corners
+# Every scan input sits one flop from the next, so hold repair buffers
+# thousands of short paths. The resizer's stock limit of 20% new buffers
+# stops it with an error, so it gets 35%.
+repair_timing_helper -max_buffer_percent 35
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+flow_report_corners "clock tree repaired"
+report_design_area
