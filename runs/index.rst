@@ -83,3 +83,11 @@ cells without macros, taps or fill.
      - 0
      - 124 (V1.S.3)
      - 5,719
+   * - `place-4 <place-4.rst>`_
+     - placement (CI)
+     - +93.4
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 4,925

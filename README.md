@@ -23,21 +23,21 @@ test north.
 Figures from the sign-off command come from run signoff-base1
 (runs/signoff-base1.rst): the first end-to-end `make final` on the RTL of
 commit 943050f, judged by `signoff run signoff/rse.toml`. Placement figures
-come from `make ci` at commit 588ce4b (runs/place-3.rst). Every figure that
+come from `make ci` at commit 8f68de9 (runs/place-4.rst). Every figure that
 passes through a register file rests on the macros' typical-only views and
 is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +4.6 ps after routing (estimate); +116.7 ps placed | signoff-base1; place-3 |
+| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +4.6 ps after routing (estimate); +93.4 ps placed | signoff-base1; place-4 |
 | Fabric clock setup | 2.5 ns, 75 ps | met | signoff-base1 |
 | Hold, SS and FF | 0 ps or better | -8.5 ps at FF on one scan input (2 of 16,801 endpoints); open | signoff-base1 |
 | Slew and capacitance | Liberty's limits | 40 pins over 320 ps, worst 384 ps; open | signoff-base1 |
 | Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, signoff-base1 |
 | Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-base1 |
-| Cells | about 50,000 planned, corrected to the measured count in doc/plan.rst | 29,765 synthesized; 29,763 placed | signoff-base1; place-3 |
-| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 50.6% placed | place-3 |
-| SLVT share | at most 32% | 0.3% placed | place-3 |
+| Cells | about 50,000 planned, corrected to the measured count in doc/plan.rst | 29,765 synthesized; 29,796 placed | place-4 |
+| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 50.6% placed | place-4 |
+| SLVT share | at most 32% | 0.3% placed, 1.1% routed | place-4; signoff-base1 (`make check-slvt-share`) |
 | Static IR drop | at most 2.5% per rail | 4.21% VDD, 3.96% VSS (estimate); open | signoff-base1 |
 | Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres | route-b, `make check-m7-reserved` |
 | DRC | no class beyond a stock block's | 124 markers of V1.S.3; open | signoff-base1 |
@@ -84,10 +84,18 @@ The test command, which CI runs:
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 `mutants`, `coverage`), synthesis and the flow through placement with its
-stage gates, the early sign-off run on the placed database and the
-floorplan check. Other targets: `make sim` (the bench), `make sim-depths`
-(the workload at WINDOW_DEPTH 6 and 12), `make model` (Murphi, outside CI),
-`make kit`, `make synth`, `make floorplan`, `make place`, `make check`.
+stage gates, the early sign-off run on the placed database, the floorplan
+check and that check on a copy with one macro turned the wrong way. It takes
+about 8 minutes on 8 threads.
+
+Other targets: `make sim` (the bench), `make sim-depths` (the workload at
+WINDOW_DEPTH 6 and 12), `make model` (Murphi, outside CI), `make kit`,
+`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` (to GDS),
+`make scan-shift` (shifts through every chain of the routed netlist),
+`make project-checks` and `make project-checks-bad` (the project's own
+checks, and each of them on a broken copy), and `make signoff`, which
+rebuilds everything to GDS, runs `signoff run signoff/rse.toml` and then
+the project's own checks. A whole `make signoff` takes about an hour.
 
 ## Tools
 
