@@ -681,8 +681,12 @@ a core of 177.66 x 115.56 um (20,530 um2, 49.8%). The placed design so far has
 this outline. At the default depth of 12 the same rule needs
 (4,916.2 + 5,430.7) / 0.50 = 20,694 um2 and gives N = 223, a die of
 180.63 x 120.42 um and a core of 178.47 x 116.10 um (20,720 um2, 49.9%), which
-is what ``make floorplan`` builds from the present RTL. The outline is fixed
-at RTL freeze from the synthesis of the frozen RTL.
+is what ``make floorplan`` builds from the present RTL. The RTL is frozen
+with the input buffer gated by flops alone (29,765 synthesized cells), whose
+area gives the same N = 223, and the outline is fixed there: a die of
+180.63 x 120.42 um (21,751 um2) with a core of 178.47 x 116.10 um
+(20,720 um2). The flow now takes it from its settings (``RSE_OUTLINE``)
+instead of deriving it.
 
 The planned size is therefore the measured count, about 30,000 cells, and
 not the 50,000 placed cells that the requirements name. Before the first

@@ -47,9 +47,10 @@ export PDN_TCL = $(RSE_FLOW)/rse_power.tcl
 export POST_PDN_TCL = $(RSE_FLOW)/rse_power_pins.tcl
 export RSE_UTILIZATION = 0.50
 
-# The outline is derived from the synthesized area until RTL freeze, then
-# fixed here as "width height" in um.
-export RSE_OUTLINE ?=
+# The outline was derived from the synthesized area until RTL freeze and is
+# now fixed here as "width height" in um: 29,765 cells with scan flops and
+# the 20 macros at 50% utilization and 1.5:1.
+export RSE_OUTLINE ?= 180.63 120.42
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -59,8 +59,13 @@ and routed setup timing.
 
 Open: the power grid's share over the filter array, the V1 spacing markers,
 a repair stage after routing (ECO), hand-off views, and a `make signoff` run
-from a clean checkout. The RTL is not frozen yet, so the outline is not
-fixed in the limits.
+from a clean checkout.
+
+RTL freeze: the RTL is frozen at the commit that declares it here. The
+outline is fixed at a die of 180.63 x 120.42 um (21,751 um2, 1.5:1), with a
+core of 178.47 x 116.10 um, from 29,765 synthesized cells and the 20 macros
+at 50% utilization. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Layout
 
