@@ -91,3 +91,11 @@ cells without macros, taps or fill.
      - not run
      - not run
      - 4,925
+   * - `eco-1 <eco-1.rst>`_
+     - ECO on the routed database
+     - -23.4 (flow SDC)
+     - not read
+     - +5.1 (FF)
+     - n/a
+     - 0 (router)
+     - not read

@@ -1,0 +1,168 @@
+# Repair ECO on the routed block: slew, capacitance and hold, then reroute
+source $::env(RSE_ROOT)/flow/lib.tcl
+set platform $::env(RSE_PLATFORM)
+set results $::env(RSE_RESULTS)
+
+# Libraries
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach pattern [list asap7sc7p5t_*_LVT_${process}_*.lib* asap7sc7p5t_*_SLVT_${process}_*.lib* fakeregfile_*.lib] {
+    foreach path [lsort [glob $platform/lib/NLDM/$pattern]] {
+      read_liberty -corner $corner $path
+    }
+  }
+}
+
+# Design and constraints
+read_db $results/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(RSE_ROOT)/flow/rse.sdc
+set_propagated_clock [all_clocks]
+set ::env(PLATFORM_DIR) $platform
+source $::env(RSE_ROOT)/flow/rse_rc.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
+
+foreach pattern $::env(RSE_DONT_USE) {
+  set_dont_use [get_lib_cells -quiet $pattern]
+}
+
+proc eco_router_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    return "none stored"
+  }
+  return [$category getMarkerCount]
+}
+
+proc eco_report {label} {
+  puts [format "%s: slew violations %d, capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  flow_report_corners $label
+}
+
+# Pins of every signal net with the place and master of each cell, so that
+# nets touched by the repair can be found afterwards
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+eco_report "before"
+report_check_types -max_slew -violators -digits 1
+report_checks -path_delay min -digits 1 -corner fast
+puts "before: router markers [eco_router_markers]"
+
+# Repair
+remove_fillers
+set pins_before [eco_net_pins]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7 -signal M2-M7
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+eco_report "after repair"
+
+# Nets whose pins changed lose their wires and are routed again
+set pins_after [eco_net_pins]
+set block [ord::get_db_block]
+set changed 0
+set destroyed 0
+dict for {name terms} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts [format "eco: cells %d to %d, %d nets changed, %d wires destroyed" $cells_before \
+  [llength [$block getInsts]] $changed $destroyed]
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "after global route"
+
+# The router can stop with DRT-1231 on a pin of an untouched net next to
+# the new cells. That net loses its wire too and the router starts again.
+proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      if {$split < 0} {
+        set net [[$block findBTerm $pin] getNet]
+      } else {
+        set name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+          error "DRT-1231 on $pin, which is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      }
+      puts "eco: DRT-1231 on $pin, wire of [$net getName] destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route still fails after $attempt attempts"
+}
+
+# Same arguments as the flow's route stage
+set_propagated_clock [all_clocks]
+eco_detailed_route -output_drc $results/7_eco_drc.rpt -output_maze $results/7_eco_maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+puts "after: router markers [eco_router_markers]"
+
+# Fill and supplies
+filler_placement $::env(RSE_FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+
+# Extracted figures
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/7_eco.spef
+}
+eco_report "after route, extracted"
+report_check_types -max_slew -violators -digits 1

@@ -58,7 +58,7 @@ synthesis to GDS with eight scan chains and both clock trees, and placed
 and routed setup timing.
 
 Open: the power grid's share over the filter array, the V1 spacing markers,
-a repair stage after routing (ECO), hand-off views, and a `make signoff` run
+the ECO as a stage of `make signoff` (it has run once alone), hand-off views, and a `make signoff` run
 from a clean checkout.
 
 RTL freeze: the RTL is frozen at the commit that declares it here. The
@@ -97,6 +97,8 @@ Other targets: `make sim` (the bench), `make sim-depths` (the workload at
 WINDOW_DEPTH 6 and 12), `make model` (Murphi, outside CI), `make kit`,
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` (to GDS),
 `make scan-shift` (shifts through every chain of the routed netlist),
+`make eco` (repair of slew, capacitance and hold on the routed database,
+then routing of the touched nets; runs/eco-1.rst),
 `make project-checks` and `make project-checks-bad` (the project's own
 checks, and each of them on a broken copy), and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run signoff/rse.toml` and then
