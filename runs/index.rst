@@ -99,3 +99,11 @@ cells without macros, taps or fill.
      - n/a
      - 0 (router)
      - not read
+   * - `signoff-base3 <signoff-base3.rst>`_
+     - routed, GDS, whole sign-off
+     - +32.6
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 121 (V1.S.3)
+     - 5,830

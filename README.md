@@ -20,37 +20,38 @@ test north.
 
 ## Targets and results
 
-Figures from the sign-off command come from run signoff-base1
-(runs/signoff-base1.rst): the first end-to-end `make final` on the RTL of
-commit 943050f, judged by `signoff run signoff/rse.toml`. Placement figures
+Figures from the sign-off command come from run signoff-base3
+(runs/signoff-base3.rst): `make final` on the frozen RTL with the flow of
+commit 8f68de9 and a 15 ps hold margin, judged by `signoff run
+signoff/rse.toml`. Placement figures
 come from `make ci` at commit 8f68de9 (runs/place-4.rst). Every figure that
 passes through a register file rests on the macros' typical-only views and
 is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +4.6 ps after routing (estimate); +93.4 ps placed | signoff-base1; place-4 |
-| Fabric clock setup | 2.5 ns, 75 ps | met | signoff-base1 |
-| Hold, SS and FF | 0 ps or better | -8.5 ps at FF on one scan input (2 of 16,801 endpoints); open | signoff-base1 |
-| Slew and capacitance | Liberty's limits | 40 pins over 320 ps, worst 384 ps; open | signoff-base1 |
-| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, signoff-base1 |
-| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-base1 |
+| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +32.6 ps after routing (estimate); +93.4 ps placed | signoff-base3; place-4 |
+| Fabric clock setup | 2.5 ns, 75 ps | met | signoff-base3 |
+| Hold, SS and FF | 0 ps or better | +5.1 ps at FF, every mode and corner | signoff-base3 |
+| Slew and capacitance | Liberty's limits | 43 pins over 320 ps, worst 366 ps; open (make eco clears them, runs/eco-1.rst) | signoff-base3 |
+| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, signoff-base3 |
+| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-base3 |
 | Cells | about 50,000 planned, corrected to the measured count in doc/plan.rst | 29,765 synthesized; 29,796 placed | place-4 |
 | Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 50.6% placed | place-4 |
 | SLVT share | at most 32% | 0.3% placed, 1.1% routed | place-4; signoff-base1 (`make check-slvt-share`) |
-| Static IR drop | at most 2.5% per rail | 4.21% VDD, 3.96% VSS (estimate); open | signoff-base1 |
+| Static IR drop | at most 2.5% per rail | 4.21% VDD, 3.96% VSS (estimate); open | signoff-base3 |
 | Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres | route-b, `make check-m7-reserved` |
-| DRC | no class beyond a stock block's | 124 markers of V1.S.3; open | signoff-base1 |
-| LVS, equivalence, crossings | pass | pass | signoff-base1 |
-| Power (workload) | | 191.2 mW (estimate) | signoff-base1 |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff-base1 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | signoff-base1 |
+| DRC | no class beyond a stock block's | 121 markers of V1.S.3; open | signoff-base3 |
+| LVS, equivalence, crossings | pass | pass | signoff-base3 |
+| Power (workload) | | 191.2 mW (estimate) | signoff-base3 |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff-base3 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | signoff-base3 |
 
 ## Status
 
 Not signed off: the sign-off command has not given SIGNOFF PASS. Its misses
 stand in `signoff/pending` with their figures: IR drop, the V1.S.3 DRC rule,
-one hold miss on a scan input, and 40 slew misses.
+43 slew misses, and the recorded figures, which the last run moved.
 
 Closed: specification, RTL, testbench with mutants and coverage, Murphi
 models, constraints for both modes, the reduced stack, the flow from
