@@ -109,3 +109,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 180.63 x 120.42 um, 1.5:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 21751.0
+max = 21752.0
