@@ -18,7 +18,7 @@ CHECK_OPENROAD = RSE_ROOT=$(ROOT) QT_QPA_PLATFORM=offscreen openroad -no_init -n
 # its check on a broken run-time copy under build/checks/bad and passes only
 # when the check fails there.
 PROJECT_CHECKS := check-m7-reserved check-gds-layers check-slvt-share check-utilization \
-                  check-port-clocks check-feed-points check-x-after-reset check-targets
+                  check-port-clocks check-feed-points check-x-after-reset check-targets check-supply-layers
 PROJECT_CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS))
 
 .PHONY: check-bad project-checks project-checks-bad $(PROJECT_CHECKS) $(PROJECT_CHECKS_BAD)
@@ -79,6 +79,18 @@ check-m7-reserved-bad:
 	$(call expect_fail,check_m7_reserved,\
 	  RSE_ODB=$(CHECK_ROUTED) RSE_PLANT=$(CHECKS_BAD)/m7_reserved.odb $(CHECK_OPENROAD) scripts/check_m7_reserved.tcl,\
 	  RSE_ODB=$(CHECKS_BAD)/m7_reserved.odb $(CHECK_OPENROAD) scripts/check_m7_reserved.tcl)
+
+# Supply shapes: M1 rails, M5 to M7 straps and the stacks' landing metal.
+# CI runs it on the placed database, make signoff on the routed one.
+SUPPLY_ODB ?= $(CHECK_ROUTED)
+
+check-supply-layers:
+	$(call run_check,check_supply_layers,RSE_ODB=$(SUPPLY_ODB) $(CHECK_OPENROAD) scripts/check_supply_layers.tcl)
+
+check-supply-layers-bad:
+	$(call expect_fail,check_supply_layers,\
+	  RSE_ODB=$(SUPPLY_ODB) RSE_PLANT=$(CHECKS_BAD)/supply_layers.odb $(CHECK_OPENROAD) scripts/check_supply_layers.tcl,\
+	  RSE_ODB=$(CHECKS_BAD)/supply_layers.odb $(CHECK_OPENROAD) scripts/check_supply_layers.tcl)
 
 # Nothing above M7 in the routed GDS
 check-gds-layers:
