@@ -1,5 +1,5 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on
-# free tracks, fed only at the M7 feed sites
+# Power grid: M1 rails, M5 and M6 straps, minimum-width M7 straps on free
+# tracks, fed only at the M7 feed sites
 source $::env(RSE_FLOW)/lib.tcl
 source $::env(RSE_FLOW)/rse_grid.tcl
 
@@ -32,13 +32,10 @@ proc strap_spacing {grid} {
 set core_left [flow_um [$core xMin]]
 set core_bottom [flow_um [$core yMin]]
 
-# Rails on M1 and M2, as in the platform's own grid: the M2 rail caps the
-# V1 cuts of every strap's via stack. Stacks that land on M1 alone leave
-# cuts without an M2 end cap, and the signal vias beside them break the
-# deck's corner spacing (V1.S.3), which the router does not know.
+# Rails on M1 alone. Each strap crossing gets a via stack from M1 to M5,
+# whose M2 and M3 pieces are only the stack's landing metal.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $grid_m5 width] \
   -spacing [strap_spacing $grid_m5] -pitch [dict get $grid_m5 pitch] -starts_with POWER \
   -offset [strap_offset $grid_m5 $core_left]
@@ -48,8 +45,7 @@ add_pdn_stripe -grid core -layer M6 -width [dict get $grid_m6 width] \
 add_pdn_stripe -grid core -layer M7 -width [dict get $grid_m7 width] \
   -spacing [strap_spacing $grid_m7] -pitch [dict get $grid_m7 pitch] -starts_with POWER \
   -offset [strap_offset $grid_m7 $core_left]
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's own V6 arrays put cuts 34 nm apart where the deck wants 45

@@ -86,3 +86,5 @@ foreach net_name {VDD VSS} shift_x [list 0.0 $feed_offset_x] shift_y [list 0.0 $
 set handle [open $::env(RESULTS_DIR)/rse_feed_sites.txt w]
 puts $handle [join $feed_list "\n"]
 close $handle
+
+source $::env(RSE_FLOW)/rse_stack_caps.tcl

@@ -55,7 +55,7 @@ $(KIT_STAMP): scripts/make_kit.tcl
 # the stages that run it and those after them.
 FLOW_LIB := $(ROOT)/flow/lib.tcl $(ROOT)/flow/rse_setup.mk
 FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/,rse_outline.tcl rse_floorplan.tcl rse_grid.tcl rse_scan.tcl \
-  rse_taps.tcl rse_power.tcl rse_power_pins.tcl)
+  rse_taps.tcl rse_power.tcl rse_power_pins.tcl rse_stack_caps.tcl)
 PLACE_HOOKS := $(addprefix $(ROOT)/flow/,rse_scan_chains.tcl rse_place.tcl)
 CTS_HOOKS := $(addprefix $(ROOT)/flow/,rse_rc.tcl rse_clock_prepare.tcl rse_clock.tcl)
 ROUTE_HOOKS := $(ROOT)/flow/rse_route_report.tcl
