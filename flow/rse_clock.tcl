@@ -166,6 +166,46 @@ dict for {macro pins} $macro_pins {
   puts [format "clock: %s on %s through %s, %.1f ps at SS, %.1f um away" $macro [$net getName] \
     [$buffer getName] $arrival [flow_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }
+
+# Leaf buffers beside their flops
+# Behind a clock gate the tree builder can leave a leaf buffer at its
+# branch point, up to 80 um from the flops it drives, whose clock pins then
+# see 70 ps of slew at TT against 60 allowed. Such a buffer is moved to the
+# centre of its flops, so that the long wire carries one buffer input.
+set leaf_reach [flow_to_dbu 40.0]
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend sinks $iterm
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set centre_x [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $sinks]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $sinks]))}]
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]
+  if {$distance <= $leaf_reach} {
+    continue
+  }
+  $driver setLocation $centre_x $centre_y
+  incr leaf_moves
+  puts [format "clock: %s moved %.1f um to the centre of its %d flops" [$driver getName] [flow_um $distance] [llength $sinks]]
+}
+puts "clock: $leaf_moves leaf buffers moved"
 global_connect
 
 # Port budgets from the mean arrival
