@@ -64,6 +64,7 @@
       "+test=merge",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=crossing_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -18,7 +18,7 @@ Runs named ``test=NAME`` are runs of the top-level testbench (``make sim``).
 ``make model`` checks the Murphi models of the filter pipeline and of the
 crossing, and ``make sim-depths`` runs ``test=workload`` at ``WINDOW_DEPTH`` 6
 and 12. The physical findings are covered by flow runs and by the project's
-checks on the routed database. Run signoff-c1 is the sign-off of a clean
+checks on the routed database. Run signoff-c2 is the sign-off of a clean
 checkout (``make signoff``).
 
 .. list-table::
@@ -242,8 +242,11 @@ checkout (``make signoff``).
      - ``make model``, crossing model, which fails when the receiver's capture
        is not held by its wait and with a wait of two edges on either side.
        ``test=fabric_reset`` resets the fabric for 2 to 6 cycles during
-       traffic and ``test=epoch`` for 3. A one-cycle pulse at each phase of a
-       snapshot transfer is not yet in the testbench.
+       traffic and ``test=epoch`` for 3. ``test=crossing_reset`` sweeps a
+       one-cycle ``ahb_hresetn`` pulse and a core reset over every cycle of a
+       snapshot transfer and of a configuration transfer, then checks the
+       counters, EPOCH, STATUS and the configuration read back, and resets
+       the fabric inside the core's configuration wait.
    * - R19
      - The solver gives 2.56% on VDD and 2.55% on VSS, and sign-off reads about
        0.1 points more, so the grid misses the 2.5% limit by the plan's own
@@ -290,11 +293,12 @@ checkout (``make signoff``).
      - The requirements put power on M1 rails and M5 to M7 straps, and the
        grid has M2 follow-pin rails too.
      - moderate
-     - Kept. Without the M2 caps the strap stacks break the deck's V1 corner
-       spacing (121 V1.S.3 markers in signoff-base3), and the platform's own
-       grid draws its rails on M1 and M2 the same way. The deviation needs the
-       customer's acceptance.
-     - DRC in signoff-c1. Open for the customer.
+     - Fixed. The M2 rails are gone. Each stack's V1 array now carries 7 nm
+       of M2 past its outer cuts, which is what the deck's V1 corner spacing
+       needed (121 V1.S.3 markers in signoff-base3 without either). A V1
+       keep-out around the stacks was also tried and did not route.
+     - ``runs/pdn-3.rst``; ``check_supply_layers`` in CI and in
+       ``make signoff``; DRC in signoff-c2.
    * - R25
      - M7 straps on every free track would put the last strap (track 2822) 10
        nm outside the die, and the feed-point list gives no current per site.

@@ -769,10 +769,11 @@ Power grid
 Structure
 ---------
 
-The grid has M1 and M2 follow-pin rails, vertical M5 straps (over the macros
-too, where they meet the macros' horizontal M4 power pins), horizontal M6
-straps and vertical minimum-width M7 straps on free tracks. Vias stack from M1
-to M5 at every rail and strap crossing. Power enters only on M7, at feed sites
+The grid has M1 follow-pin rails, vertical M5 straps (over the macros too,
+where they meet the macros' horizontal M4 power pins), horizontal M6 straps
+and vertical minimum-width M7 straps on free tracks. Vias stack from M1 to M5
+at every rail and strap crossing, and their M2 to M4 pieces are the only
+supply metal on those layers. Power enters only on M7, at feed sites
 on a 35 um lattice for each rail. The VDD lattice passes through the die
 centre, and the VSS sites lie in the same columns, offset by 17.5 um in y. A
 feed site's block pins are the rail's M7 strap segments inside a 7 x 7 um
@@ -786,7 +787,7 @@ strap crossing, y = 116.51 um.
 Layer   Width (um)   Pitch per    Placement                   Effective sheet resistance of
                      rail (um)                                one rail (ohm/sq)
 ======  ===========  ===========  ==========================  =============================
-M1, M2  0.018        0.54         follow-pin rails            70.4 ohm/um along an M1 rail
+M1      0.018        0.54         follow-pin rails            70.4 ohm/um along an M1 rail
 M5      0.216        1.920        VDD and VSS 0.288 apart     4.05 (vertical)
 M6      0.288        2.048        VDD and VSS 0.384 apart     2.70 (horizontal)
 M7      0.032        0.768        VDD on track 12m + 1, VSS   9.61 (vertical)
@@ -794,10 +795,15 @@ M7      0.032        0.768        VDD on track 12m + 1, VSS   9.61 (vertical)
 ======  ===========  ===========  ==========================  =============================
 
 Per 12 M7 tracks, four are reserved, two carry power and six are free for
-signals. The straps take 22.5% of M5 and 28% of M6. The M2 rails cap the V1
-cuts of each strap's via stack, which the deck's V1 corner spacing needs
-beside the signal vias (without them signoff-base3 had 121 V1.S.3 markers).
-The platform's own grid draws the rails on M1 and M2 in the same way.
+signals. The straps take 22.5% of M5 and 28% of M6.
+
+The kit's generated V1 arrays have only 2 nm of M2 past their outer cuts,
+while the deck wants 5 nm of M2 end cap before another cut may come within
+30 nm of a cut's corner (V1.S.3). The router knows only the plain 18 nm cut
+spacing, so each stack's V1 array is drawn with 7 nm of M2 past its outer
+cuts, still inside the 216 nm strap. Without those caps signoff-base3 had
+121 V1.S.3 markers, and a V1 keep-out around each stack did not route
+(runs/pdn-3.rst).
 
 Sheet resistances
 -----------------
@@ -1018,10 +1024,49 @@ EPOCH and STATUS read back and compared with the model.
        resets of 2 to 6 ``fab_clk`` cycles, one of them meeting a write's data
        phase, each followed by a write and its read-back in the first cycle
        after release.
+   * - ``test=crossing_reset``
+     - A one-cycle ``ahb_hresetn`` pulse at every fabric-cycle offset of a
+       snapshot transfer and of a configuration transfer, and a core reset at
+       every core-cycle offset of each, found from the port timing. Every
+       fabric cycle reads a register, and each group ends with the counters,
+       EPOCH, STATUS, CTRL and EPOCH_LEN read back. Last, a fabric reset held
+       through the core's configuration wait, after which the core must still
+       hold the reset configuration.
    * - ``test=random``, seeds 1 to 4
      - Six phases of random traffic, ``rpt_ready`` rates and register writes.
    * - ``make sim-depths``
      - ``test=workload`` at ``WINDOW_DEPTH`` 6 and 12.
+
+The sign-off command's mutant check catches 30 of its 30 general mutants and
+17 of its 20 in control logic with these runs. The bench may not reach inside
+the design, so it cannot preset a counter or watch the window's entries, and
+three mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+   * - 94
+     - ``rse_ahb_regs.sv``, the SUPPRESSED_LO read no longer latches
+       SUPPRESSED_HI
+     - SUPPRESSED_HI then reads 0 once SUPPRESSED passes 2^32. The counter
+       rises by at most 2 a core cycle, so that takes 2^31 cycles (about 2 s
+       of operation), far beyond a simulation. Every run checks that the HI
+       registers read 0 below 2^32.
+   * - 103
+     - ``rse_window.sv``, the pointer's wrap compare held at 1
+     - The pointer stays at entry 0, so the window holds only the newest
+       insert. With the present pipeline only the newest entry (lookup M - 3)
+       can change an outcome, and the older entries repeat bits that a macro
+       or a retry register already holds.
+   * - 105
+     - ``rse_window.sv``, bit 1 of the pointer's increment inverted
+     - The pointer runs 0, 3, 6, 5, 4, 7, 10, 9, 8, 11, so entries 1 and 2
+       are never written, while the newest entry is still written correctly.
+       The reason is the same as for 103.
 
 Scan shift through every chain and the four-state check that no control
 output is unknown after reset are separate simulations, not part of this

@@ -1,7 +1,7 @@
 # Testbench runs on the RTL
 
 SIM_DIR := $(BUILD)/tb
-SIM_RUNS := test=workload test=filter test=epoch test=merge test=core_reset test=fabric_reset \
+SIM_RUNS := test=workload test=filter test=epoch test=merge test=core_reset test=fabric_reset test=crossing_reset \
             test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4
 
 .PHONY: sim sim-depths

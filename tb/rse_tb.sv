@@ -515,6 +515,7 @@ module rse_tb;
   ahb_transfer_t ahb_queue [$];
   int            ahb_next_id;
   logic [31:0]   ahb_result [int];
+  longint        ahb_data_edge [int];
   bit            ahb_complete [int];
   bit            address_phase_valid;
   ahb_transfer_t address_phase;
@@ -572,6 +573,11 @@ module rse_tb;
         ok = 0;
         if (stale_may && data == 32'h1) ok = 1;
         if (!stale_must && data[31:2] == 0 && data[0] == 0 && history_holds(4, 48'(data[1]), from_edge, now)) ok = 1;
+
+        // After a core reset the synchronized clear level reaches CLEAR_BUSY one fabric
+        // cycle before the view turns stale, so ACTIVE_GEN still shows the last snapshot.
+        if (!stale_must && now >= core_stale_may_from && now <= core_stale_may_until &&
+            data[31:2] == 0 && data[0] == 1 && history_holds(4, 48'(data[1]), from_edge, now)) ok = 1;
         if (!ok) error($sformatf("STATUS reads %h (stale allowed %0d, required %0d)", data, stale_may, stale_must));
       end
       10'h004: begin
@@ -751,6 +757,7 @@ module rse_tb;
     if (data_phase_valid && !data_phase.write && ahb_hresetn) begin
       if ($isunknown(ahb_hrdata)) error("X on ahb_hrdata in a read's data phase");
       ahb_result[int'(data_phase.id)] = ahb_hrdata;
+      ahb_data_edge[int'(data_phase.id)] = fab_edge;
       check_read(data_phase, ahb_hrdata);
     end
   endfunction
@@ -1226,6 +1233,7 @@ module rse_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "random": test_random();
+      "crossing_reset": test_crossing_reset();
       default: begin
         error({"unknown test ", test_name});
       end

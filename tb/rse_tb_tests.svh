@@ -700,3 +700,235 @@
     wait_core(CROSSING_CYCLES + 5);
     busy_reads();
   endtask
+
+  // reads at every fabric edge, each checked against the model when it completes
+  int stream_mode;
+  int stream_ids [$];
+
+  // 0 stops the stream, 1 reads EVENTS_LO alone, 2 reads every register in turn
+  task automatic read_stream();
+    logic [11:0] addresses [10];
+    int next;
+    addresses = '{ADDRESS_STATUS, ADDRESS_EVENTS_LO, ADDRESS_EVENTS_HI, ADDRESS_REPORTS_LO, ADDRESS_REPORTS_HI,
+                  ADDRESS_SUPPRESSED_LO, ADDRESS_SUPPRESSED_HI, ADDRESS_EPOCH, ADDRESS_CTRL, ADDRESS_EPOCH_LEN};
+    next = 0;
+    forever begin
+      @(fab_sampled);
+      if (stream_mode == 1 && ahb_queue.size() == 0) begin
+        stream_ids.push_back(ahb_push(0, ADDRESS_EVENTS_LO, 0));
+      end
+      else if (stream_mode == 2 && ahb_queue.size() == 0) begin
+        void'(ahb_push(0, addresses[next], 0));
+        next = (next + 1) % 10;
+      end
+    end
+  endtask
+
+  // no reset in progress, and every read must show a recent snapshot
+  task automatic wait_view_settled();
+    while (core_edge <= fab_stale_may_until || core_edge <= core_stale_may_until) @(core_sampled);
+  endtask
+
+  // While the counters move, each snapshot differs from the one before, so EVENTS_LO
+  // read at every fabric edge changes at the edge where the fabric captures.
+  task automatic find_snapshot_captures(output longint capture_edge, output int period);
+    longint captures [$];
+    longint last_edge;
+    logic [31:0] last_value;
+    int waited;
+    stream_ids.delete();
+    stream_mode = 1;
+    last_edge = -10;
+    last_value = 0;
+    waited = 0;
+    while (captures.size() < 2 && waited < 60) begin
+      @(fab_sampled);
+      waited++;
+      while (stream_ids.size() > 0 && ahb_complete[stream_ids[0]]) begin
+        int id;
+        id = stream_ids.pop_front();
+        if (ahb_result.exists(id)) begin
+          if (ahb_data_edge[id] == last_edge + 1 && ahb_result[id] != last_value) begin
+            captures.push_back(ahb_data_edge[id]);
+          end
+          last_edge = ahb_data_edge[id];
+          last_value = ahb_result[id];
+        end
+      end
+    end
+    stream_mode = 2;
+    if (captures.size() < 2) begin
+      error("bench: two snapshot captures were not seen within 60 fabric cycles");
+      capture_edge = fab_edge;
+      period = 0;
+      return;
+    end
+    capture_edge = captures[1];
+    period = int'(captures[1] - captures[0]);
+
+    // the sweeps below span 10 fabric cycles
+    if (period > 10) error($sformatf("bench: a snapshot transfer took %0d fabric cycles, longer than the sweep", period));
+  endtask
+
+  // the core's CTRL copy seen through the idle egress port, whose ready then follows
+  // the enable alone; the edge before the change is the core's capture
+  task automatic find_configuration_capture(bit enable, output longint capture_edge);
+    int waited;
+    waited = 0;
+    while (eg_evt_ready != enable && waited <= CROSSING_CYCLES + 4) begin
+      @(core_sampled);
+      waited++;
+    end
+    if (eg_evt_ready != enable) begin
+      error($sformatf("egress ready did not follow a CTRL write of EG_EN = %0d", enable));
+    end
+    capture_edge = core_edge - 1;
+
+    // Once the port shows the new enable, the core is known to hold the fabric's registers.
+    tracker.pending.delete();
+    tracker.settled_control = fabric_control;
+    tracker.settled_length = fabric_length;
+  endtask
+
+  task automatic wait_egress_open();
+    int waited;
+    waited = 0;
+    while (!eg_evt_ready && waited < FABRIC_WAIT + CROSSING_CYCLES + 20) begin
+      @(core_sampled);
+      waited++;
+    end
+    if (!eg_evt_ready) error("egress did not reopen after the fabric reset returned CTRL to its default");
+  endtask
+
+  // the first epoch after the clear runs for the EPOCH_LEN that the fabric kept
+  task automatic first_swap_check();
+    wait_swap();
+    if (model.swap_edges[$] != model.clear_end + longint'(epoch_cycles(fabric_length))) begin
+      error("bench: the first swap after the clear is not at C + EPOCH_LEN");
+    end
+    wait_core(20);
+  endtask
+
+  task automatic test_crossing_reset();
+    longint capture_edge;
+    int period;
+    logic [31:0] value;
+    bit enable;
+    real window_start;
+    real window_end;
+    real reset_edge_time;
+    watchdog_edge = 60000;
+    start(32'd256, 2'b11);
+    new_pool(16, 0);
+    traffic(100, 60, 30, 10);
+    stream_mode = 0;
+    fork
+      read_stream();
+    join_none
+
+    phase("epochs to an odd number, then EPOCH_LEN back to its reset value, so no swap meets a fabric reset");
+    while (model.epoch != 2) wait_swap();
+    wait_write_window();
+    ahb_write(ADDRESS_EPOCH_LEN, DEFAULT_EPOCH_LENGTH);
+    wait_swap();
+    stream_mode = 2;
+    wait_core(SNAPSHOT_AGE);
+
+    phase("one-cycle fabric resets at every fabric edge of a snapshot transfer");
+    for (int offset = 3; offset <= 12; offset++) begin
+      wait_view_settled();
+      find_snapshot_captures(capture_edge, period);
+      wait_fab(offset - 3);
+      fabric_reset(1);
+      $display("snapshot captured at fabric edge %0d (period %0d), ahb_hresetn low at fabric edge %0d",
+               capture_edge, period, fab_release_edge - 1);
+      if (fab_release_edge - 1 != capture_edge + offset) error("bench: the fabric reset missed its edge");
+    end
+    wait_view_settled();
+    quiet_counter_check();
+
+    phase("one-cycle fabric resets at every fabric edge of a configuration transfer");
+    traffic(100, 0, 30, 0);
+    for (int offset = 0; offset <= 10; offset++) begin
+      wait_egress_open();
+      ahb_write(ADDRESS_CTRL, 32'h1);
+      find_configuration_capture(0, capture_edge);
+      @(fab_sampled);
+      wait_fab(offset);
+      fabric_reset(1);
+      $display("configuration captured at core edge %0d, ahb_hresetn low at fabric edge %0d, core edge %0d",
+               capture_edge, fab_release_edge - 1, core_edge);
+      ahb_read(ADDRESS_CTRL, value);
+      ahb_read(ADDRESS_EPOCH_LEN, value);
+    end
+    wait_egress_open();
+    wait_view_settled();
+    quiet_counter_check();
+
+    phase("core resets at every core edge of a snapshot transfer, EPOCH_LEN 300 kept by the fabric");
+    ahb_write(ADDRESS_EPOCH_LEN, 32'd300);
+    wait_core(CROSSING_CYCLES + 5);
+    traffic(100, 60, 30, 10);
+    for (int offset = 0; offset < 28; offset++) begin
+      wait_view_settled();
+      find_snapshot_captures(capture_edge, period);
+      wait_core(offset);
+      core_reset(4 + offset % 3, offset % 2);
+      $display("snapshot captured at fabric edge %0d (period %0d), core_rst_n fell %0d core edges after it was seen",
+               capture_edge, period, offset + 1);
+      wait_clear_end();
+      first_swap_check();
+    end
+    wait_view_settled();
+    quiet_counter_check();
+
+    phase("core resets at every core edge of a configuration transfer, with EG_EN toggled each time");
+    traffic(100, 0, 30, 0);
+    enable = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      ahb_write(ADDRESS_CTRL, {30'd0, enable, 1'b1});
+      find_configuration_capture(enable, capture_edge);
+      wait_core(offset);
+      core_reset(4 + offset % 3, offset % 2);
+      $display("configuration captured at core edge %0d, core_rst_n fell after core edge %0d", capture_edge, core_edge);
+      ahb_read(ADDRESS_CTRL, value);
+      ahb_read(ADDRESS_EPOCH_LEN, value);
+      wait_clear_end();
+      wait_core(2);
+      if (eg_evt_ready != enable) error("egress after the clear does not follow the CTRL that the fabric kept");
+      first_swap_check();
+      enable = !enable;
+    end
+    wait_view_settled();
+    quiet_counter_check();
+
+    // The fabric's request is held high through the core reset and falls with a long
+    // fabric reset between edges E1 + 12 and E1 + 15. A core that waited its full 16
+    // edges never sees it, and keeps the reset values of CTRL and EPOCH_LEN past C.
+    phase("a fabric reset inside the core's configuration wait, held past the clear");
+    ahb_write(ADDRESS_CTRL, 32'h1);
+    find_configuration_capture(0, capture_edge);
+    traffic(100, 0, 30, 0);
+    core_reset(8, 0);
+    wait_edge(core_release_edge + 3);
+    window_start = $realtime - (core_period_ps / 4) / 1000.0 + 9 * core_period_ps / 1000.0 + 0.1;
+    window_end = window_start - 0.1 + 3 * core_period_ps / 1000.0;
+    @(fab_sampled);
+    while ($realtime - 0.625 + 2 * fab_period_ps / 1000.0 <= window_start) @(fab_sampled);
+    fab_reset_cycles = 40;
+    fab_reset_request = 1;
+    while (fab_reset_request) @(fab_sampled);
+    reset_edge_time = $realtime - 0.625 + fab_period_ps / 1000.0;
+    if (reset_edge_time <= window_start || reset_edge_time >= window_end) begin
+      error("bench: the fabric reset fell outside edges E1 + 12 to E1 + 15");
+    end
+    tracker.reset_to_defaults();
+    while (fab_in_reset) @(fab_sampled);
+    wait_clear_end();
+    wait_core(1);
+    if (!eg_evt_ready) error("egress is closed after the clear, so the core took CTRL inside its configuration wait");
+    wait_view_settled();
+    stream_mode = 0;
+    $display("%0d reads fell where the view must be stale", stale_required_reads);
+    if (stale_required_reads < 1000) error("bench: too few reads fell where the view must be stale");
+  endtask
