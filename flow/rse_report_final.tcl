@@ -26,13 +26,20 @@ puts [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $
 if {$corner eq "slow" && $mode eq "func"} {
   source $::env(RSE_ROOT)/flow/lib.tcl
   set areas [flow_areas]
+
+  # SLVT as a share of the cells that flow_areas counts: macros, taps and
+  # fill are left out of both counts, as in check_slvt_share
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
   }
-  puts [format "%s: cells %d, cell area %.1f um2, SLVT %.1f%%, utilization %.1f%%" $label \
+  puts [format "%s: cells %d, cell area %.1f um2, SLVT %.2f%% of cells, utilization %.1f%%" $label \
     [dict get $areas count] [dict get $areas cells] [expr {100.0 * $slvt / [dict get $areas count]}] \
     [expr {100.0 * ([dict get $areas cells] + [dict get $areas macros] + [dict get $areas taps]) / [flow_core_area]}]]
 }

@@ -1,7 +1,7 @@
 signoff-b: first whole sign-off run
 ===================================
 
-``signoff run signoff/rse.toml -j 6 -D results=build/pd/results/asap7/rse/b``
+``signoff run signoff/rse.toml -j 6 -D results=build/signoff-b/results/asap7/rse/b``
 on the route-b database, about 12 minutes. 23 checks passed, among them
 equiv, lvs, placement, grid, crossings, macros, routing, power, gatesim,
 parasitics, electrical, corners, clocks, constrained and sdc. Six failed::

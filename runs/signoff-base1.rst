@@ -7,7 +7,7 @@ to GDS in 37 minutes 54 seconds: 29,765 synthesized cells, 7,152 scan flops
 on eight chains (seven of 977 flops on ``core_clk``, one of 313 on
 ``fab_clk``), detailed routing in 22 minutes with no violation left. The
 flow's hold margin was then 10 ps. The sign-off command ran on a copy of
-its results (``signoff run signoff/rse.toml -j 7 -D results=build/lead/base1``,
+its results (``signoff run signoff/rse.toml -j 7 -D results=build/signoff-base1``,
 10 minutes).
 
 24 checks passed, among them rtl, equiv, gatesim (20 runs), lvs, crossings,

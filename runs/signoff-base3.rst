@@ -4,7 +4,7 @@ signoff-base3: sign-off after the hold-margin change
 ``make final THREADS=8`` in the flow's work folder with a 15 ps hold margin
 and up to 35% buffers in the tree's repair (48 minutes 44 seconds, sharing
 the machine), then ``signoff run signoff/rse.toml -j 7
--D results=build/lead/base3`` on a copy of its results (14 minutes). This
+-D results=build/signoff-base3`` on a copy of its results (14 minutes). This
 run still had the grid without M2 rails.
 
 The flow's own final report read SS setup +32.6 ps and FF hold +5.1 ps in
