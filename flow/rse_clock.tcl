@@ -173,6 +173,17 @@ dict for {macro pins} $macro_pins {
 # see 70 ps of slew at TT against 60 allowed. Such a buffer is moved to the
 # centre of its flops, so that the long wire carries one buffer input.
 set leaf_reach [flow_to_dbu 40.0]
+
+# The tree builder's dummy loads (clkload*) have no output net and stay
+# beside their buffer
+proc clock_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 set leaf_moves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -180,12 +191,16 @@ foreach net [$block getNets] {
   }
   set driver NULL
   set sinks {}
+  set dummies {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      set driver $inst
     } elseif {[$master isSequential] && ![$master isBlock]} {
       lappend sinks $iterm
+    } elseif {[clock_dummy_load $inst]} {
+      lappend dummies $inst
     } else {
       set sinks {}
       break
@@ -202,8 +217,12 @@ foreach net [$block getNets] {
     continue
   }
   $driver setLocation $centre_x $centre_y
+  foreach dummy $dummies {
+    $dummy setLocation $centre_x $centre_y
+  }
   incr leaf_moves
-  puts [format "clock: %s moved %.1f um to the centre of its %d flops" [$driver getName] [flow_um $distance] [llength $sinks]]
+  puts [format "clock: %s moved %.1f um to the centre of its %d flops, with %d dummy loads" [$driver getName] \
+    [flow_um $distance] [llength $sinks] [llength $dummies]]
 }
 puts "clock: $leaf_moves leaf buffers moved"
 global_connect
