@@ -18,5 +18,6 @@ help:
 	@echo "make check      the floorplan and scan checks on the placed design"
 	@echo "make signoff    everything to GDS, then the sign-off command and the project's own checks"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and feed points of the routed block in build/handoff"
+	@echo "make handoff-bad  the hand-off checks on broken copies of the views"
 
 include $(wildcard mk/*.mk)

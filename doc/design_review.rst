@@ -303,9 +303,11 @@ checkout (``make signoff``).
      - M7 straps on every free track would put the last strap (track 2822) 10
        nm outside the die, and the feed-point list gives no current per site.
      - minor
-     - The straps on every free track were dropped. The integration notes give
-       the average current per site (18 mA for VDD, 14 mA for VSS).
-     - ``doc/integration.rst``.
+     - The straps on every free track were dropped. The feed-point list gives
+       each site's own current from sign-off's IR solution, and each strap
+       segment's.
+     - ``doc/integration.rst``, Feed points; the feed-point check of
+       ``make handoff``.
    * - R26
      - The top owns only the reserved M7 tracks over the block and has no
        layer above M7. Thirty-six reserved tracks given to power from the
@@ -315,7 +317,9 @@ checkout (``make signoff``).
      - None in the block. The requirements feed the block from M7 with nothing
        above it, and how the chip drives an M7 feed point is the chip's. The
        block's figure assumes ideal sources at the sites, as sign-off does.
-     - Open for the customer.
+       Fed only at the M7 strap ends on the north and south edges, the block
+       alone would drop about 7.5%.
+     - Run ir-edge-1. Open for the customer.
    * - R27
      - The disc formula gives 14 mV at 35 um but leaves out the feed vias
        (27 to 40 V6 cuts under the worst square, 5.7 to 8.5 mV at 27.9 mA) and
@@ -340,7 +344,8 @@ checkout (``make signoff``).
        site puts about 3.1 mA on each 32 nm segment.
      - moderate
      - The kit's technology LEF has no current-density rules, so none can be
-       checked. The integration notes give the average current per site.
+       checked. The feed-point list and the integration notes give each
+       site's and each segment's current (worst segment 4.6 mA, 144 mA/um).
      - Open.
 
 The review also recomputed, and found to hold, the port slacks, the macro

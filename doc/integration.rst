@@ -6,59 +6,167 @@ The chip carries eight instances of ``rse``, one per ingress and egress
 pipeline pair. Each is a flat hard block on the reduced ASAP7 stack (M1 to M7,
 nothing above), placed under the top's inter-pipeline buses on M7. These notes
 give what the top needs to place, clock, power and time the block. The ports
-themselves are specified in ``doc/interface.rst`` and the design in
-``doc/plan.rst``.
+themselves are specified in the Goshenite-RSE interface specification, and
+the design in the Goshenite-RSE block specification.
+
+The figures on this page come from the routed database of the closure run
+(results folder ``base``) and from sign-off's power and IR run on it, the
+power run of signoff-c2. Every figure that depends on the register files
+rests on their typical-only views and is an estimate.
+
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database into
 ``build/handoff/``, with a ``manifest.txt`` that gives each file's size and
-SHA-256 checksum. The figures elsewhere on this page come from synthesis and
-placement.
+SHA-256 checksum. It takes the feed-point currents and the reference slacks
+from sign-off's output folder of the same database (``build/signoff/rse``,
+which ``make signoff`` writes before it makes the views). ``HANDOFF_IR`` and
+``HANDOFF_SLACKS`` name another folder and report.
 
-==========================  ==============================================================
-File                        Contents
-==========================  ==============================================================
-``rse.gds``                 the routed block, with no shape above M7
-``rse.lef``                 abstract on the reduced stack: outline, signal pins on M4
-                            (west, east) and M5 (north, south), VDD and VSS pins on M7 at
-                            the feed sites, and obstructions on M1 to M7
-``rse_slow.lib``            timing model at SS, 0.63 V, 100 C
-``rse_fast.lib``            timing model at FF, 0.77 V, 0 C
-``rse_typical.lib``         timing model at TT, 0.70 V, 25 C
-``rse.v``                   final netlist, scan chains stitched
-``rse_pg.v``                the same netlist with VDD and VSS connected
-``rse.spef``                parasitics of the routed database, for every corner
-``rse_func.sdc``            constraints of the functional mode
-``rse_shift.sdc``           constraints of the scan shift mode
-``rse_feed_sites.txt``      the M7 feed-point list (see `Feed points`_)
-==========================  ==============================================================
+=============================  ==============================================================
+File                           Contents
+=============================  ==============================================================
+``rse.gds``                    the routed block, with no shape above M7
+``rse.lef``                    abstract on the reduced stack (see `Abstract`_)
+``rse_slow.lib``               timing model at SS, 0.63 V, 100 C
+``rse_typical.lib``            timing model at TT, 0.70 V, 25 C
+``rse_fast.lib``               timing model at FF, 0.77 V, 0 C
+``rse.v``                      final netlist, scan chains stitched
+``rse_pg.v``                   the same netlist with VDD and VSS connected
+``rse.spef``                   parasitics of the routed database, for every corner
+``rse_func_CORNER.sdc``        constraints of the functional mode at one corner
+``rse_shift_CORNER.sdc``       constraints of the scan shift mode at one corner
+``rse_feed_sites.txt``         the M7 feed-point list with currents (see `Feed points`_)
+=============================  ==============================================================
+
+CORNER is ``slow``, ``typical`` or ``fast``. Each view is checked as the top
+will read it, and each check was seen to fail on a broken copy:
+
+==================  ==========================================  ==============================================
+View                What the check reads and requires           Broken copy that it fails on
+==================  ==========================================  ==============================================
+``rse.lef``         the written file: CLASS BLOCK, the frozen   CLASS CORE, a wider SIZE, a pin on the wrong
+                    SIZE, every port's pin on its side and      layer and one on the wrong edge, a VDD shape
+                    layer, VDD and VSS shapes only inside the   off its site, an M8 obstruction and an M7
+                    feed squares, no layer above M7, every      obstruction on a reserved track, each
+                    reserved M7 track open                      reported
+``*.lib``           each file: supplies, related pins, area,    a pin without its related_power_pin and
+                    insertion arcs, corner, and OpenSTA reads   ``fab_clk`` without its late insertion arc
+                    it without a warning
+feed points         the list against the abstract's supply      one site moved 10 um east
+                    pins, segments and currents
+SDC, netlist, SPEF  OpenSTA alone at SS and FF in both modes,   the committed ``func`` constraints, which
+                    slacks within 0.5 ps of sign-off's          call a procedure, and a constraint naming a
+                                                                pin that does not exist
+==================  ==========================================  ==============================================
+
+``make handoff-bad`` runs the checks on the broken copies and passes only when
+each of them fails. It needs the routed views, and CI builds only through
+placement, so it is not part of CI. ``make signoff`` runs it after ``make
+handoff``, as the last of its own checks, on every full build from a clean
+checkout.
+
+On the closure run the timing check gave the same slacks as sign-off to the
+tenth of a picosecond:
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ps)   Hold (ps)
+=====  ======  ===========  ==========
+func   SS      +22.1        +27.7
+func   FF      +263.0       +2.1
+shift  SS      +700.0       +27.7
+shift  FF      +810.5       +2.1
+=====  ======  ===========  ==========
+
+
+Outline
+=======
+
+The outline is frozen at 180.63 x 120.42 um (21,751.46 um2), a 1.5:1
+rectangle, long east-west, that was sized for 50% utilization at RTL freeze.
+The abstract and the timing models carry this size.
+
+
+Abstract
+========
+
+``rse.lef`` is one ``MACRO rse`` of ``CLASS BLOCK`` with its origin at the
+die's lower-left corner. Signal pins sit on the sides and layers of the
+interface specification, M4 on the west and east edges and M5 on the north and
+south edges. VDD and VSS pins are the rail's M7 strap segments inside the feed
+squares and nothing else (see `Feed points`_).
 
 The abstract draws every M7 shape of the block as it is, 32 nm wide and at
 least 48 nm from the centre of a reserved track, and leaves out the routing
 blockages that kept our own router off those tracks, so the top can route its
 32 nm wires on them at minimum spacing. Below M7, where the top never routes
 over the block, the obstructions are the merged and bloated shapes of the
-default ``write_abstract_lef`` bloat, and implant and Vt layers are left out,
-which keeps the file at about 0.5 MB.
+default ``write_abstract_lef`` bloat. Implant and Vt layers are left out, and
+no layer above M7 appears.
 
-The timing models are written one corner at a time from the functional
-constraints without their driving cells, so the top adds its own drivers.
-They carry the clock insertion delay of the block's tree but no derate, so
-the top applies its own on-chip variation to them. Each port budget in the
-SDC files refers to a register clock pin near the mean clock arrival, chosen
-at the SS corner. The files need only the netlist, the SPEF and the kit's
-Liberty to be read.
 
-Outline
-=======
+Timing models
+=============
 
-The outline is a 1.5:1 rectangle, long east-west, at 50% utilization, and is
-fixed at RTL freeze. At the present ``WINDOW_DEPTH`` of 12, ``make floorplan``
-builds a die of 180.63 x 120.42 um. The placed design so far, at depth 8, has
-179.82 x 119.88 um. The top should plan for the larger and take the frozen
-value from the abstract.
+Each model is written in a session of its own corner by ``write_timing_model``
+from the functional constraints of that corner without their driving cells,
+so the top adds its own drivers and the clock port's driver is not counted
+into every arc. ``scripts/finish_timing_model.py`` then adds what the writer
+leaves out, and the file says so in its header and its ``comment``:
+
+* ``voltage_map`` for VDD (the corner's supply) and VSS (0 V),
+* ``pg_pin`` groups VDD (``primary_power``) and VSS (``primary_ground``)
+  in place of the two plain input pins that the writer gives them,
+* ``related_power_pin : VDD`` and ``related_ground_pin : VSS`` on every
+  signal pin,
+* the outline's area, 21,751.46 um2, where the writer gives the cells' sum.
+
+The clock pins carry the clock tree's insertion delay as the writer's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and
+latest arrival at a register of that clock. They hold no derate (a model
+written without the constraints' derates has the same values), so the top
+applies its own on-chip variation to them.
+
+========  ==========  ===================  ===================
+Corner    Clock       Earliest, rise and   Latest, rise and
+                      fall (ps)            fall (ps)
+========  ==========  ===================  ===================
+SS        core_clk    203.7, 218.6         319.6, 337.8
+SS        fab_clk     130.7, 149.9         162.4, 179.0
+TT        core_clk    155.7, 162.9         248.9, 263.6
+TT        fab_clk     98.5, 106.1          121.3, 128.0
+FF        core_clk    128.8, 132.8         208.2, 220.8
+FF        fab_clk     80.2, 82.8           98.2, 100.5
+========  ==========  ===================  ===================
+
+
+Constraints
+===========
+
+There is one SDC file for each mode and corner. Each is written by
+``write_sdc`` with the clock tree propagated, holds only plain SDC commands,
+and loads in a plain OpenSTA session with the netlist, the SPEF and the kit's
+Liberty. Its header names the mode, the corner and the reference pins.
+
+Every port budget counts from the clock's arrival at a reference pin, the
+register clock pin nearest the mean arrival of its clock at that corner, as
+sign-off chooses it. The corners choose different pins, so each file must be
+used at its own corner. Used at FF, the SS file's ``core_clk`` pin arrives
+3.1 ps before the FF file's and its ``fab_clk`` pin 5.6 ps before, which
+moved the FF setup slack in ``func`` from +263.0 to +267.2 ps. At TT the
+differences are 2.0 and 7.4 ps.
+
+The kit's clock gates (the ICG cells of ``asap7sc7p5t_SEQ``) carry a ``when``
+condition on their ``combinational_fall`` arc. With it, OpenSTA passes no
+rising clock edge through a gate whose SE or ENA is held at 1, so in the
+``shift`` mode about 9,700 endpoints behind the gates go untimed and the mean
+arrival leaves their registers out. Sign-off times the gates without that
+condition. The hand-off files were written, and are checked, with a copy of
+the gate views that lacks it, and the top must read the gates the same way
+to reproduce the ``shift`` figures.
+
 
 Clocks and resets at the boundary
 =================================
@@ -84,9 +192,10 @@ Each reset acts on its own domain alone. A core reset empties the pipeline and
 clears the filter for 130 cycles while traffic waits, and the fabric registers
 keep their values. A fabric reset returns the registers to their defaults
 while traffic goes on. The two clocks meet only in crossings inside the block,
-which its own constraints bound to one core period. There are
-eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the
-``fab_clk`` flops alone and no chain crosses domains.
+which its own constraints bound to one core period. There are eight scan
+chains, ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the ``fab_clk`` flops
+alone and no chain crosses domains.
+
 
 The M7 reservation
 ==================
@@ -95,46 +204,171 @@ The top reserves every third M7 track over the whole outline. M7 tracks lie at
 x = 0.016 + 0.064k um from the die origin, and the tracks with k divisible by
 3 are the top's. The block keeps every M7 shape, its straps included, at
 least 48 nm from the centre of a reserved track, so the top can draw its 32 nm
-wires there at minimum spacing. The abstract draws the block's M7 shapes as
-they are rather than as one blanket obstruction, so the reserved tracks stay
-open to the top's router. The routed-database check ``make check-m7-reserved``
-enforces the 48 nm band. Nothing of the block is drawn above M7.
+wires there at minimum spacing. The routed-database check ``make
+check-m7-reserved`` enforces the 48 nm band, and the abstract check holds the
+written abstract to the same rule.
+
 
 Feed points
 ===========
 
 Power enters only on M7, at feed sites on a 35 um lattice for each rail. The
 VDD lattice passes through the die centre, and the VSS sites lie in the same
-columns, offset from the VDD sites by 17.5 um in y. A site's block pins are the
-rail's M7 strap segments inside a 7 x 7 um square centred on it. The outline
-gives 15 VDD sites (5 columns by 3 rows) and 20 VSS sites (5 by 4). ``make
-floorplan`` writes the list as ``rse_feed_sites.txt`` beside its results, one
-site a line: net, layer, centre x and y in um from the die origin, and the
-number of strap segments in the square (9 or 10).
+columns, offset from the VDD sites by 17.5 um in y. A site's block pins are
+the rail's M7 strap segments inside a 7 x 7 um square centred on it, 9 or 10
+segments of 32 nm by 7 um on free tracks. The outline gives 15 VDD sites (5
+columns by 3 rows) and 20 VSS sites (5 by 4).
 
-Each square also holds the reserved tracks that pass through it (about 36 of
-them). The top must contact the strap segments of a site without touching its
-own wires on those tracks, for example with one strap-width cut on each
-segment, or keep its reserved-track wires out of the squares.
+``rse_feed_sites.txt`` is written by ``scripts/write_feed_points.tcl``. After a
+header of comment lines it gives each site as
 
-The block's specification gives about 130 mA at 0.70 V at full rate (about
-35 mW of logic, 48 mW in the filter macros and 8 mW in the FIFO macros). The
-sign-off power run, which adds those macro figures to the Liberty power of the
-kit's register-file views, gives 191 mW (273 mA), about 18 mA for each VDD
-site and 14 mA for each VSS site on average. Both figures are estimates. The
-block's static IR limit of 2.5% (17.5 mV) is counted from the feed sites. The
-top's own drop down to the sites adds to it, so the chip's IR budget is
-divided between the levels, with at most 2.5% given to the block.
+``site NET LAYER X Y SQUARE SEGMENTS CURRENT``
+
+followed by one line for each of its strap segments,
+
+``segment NET LAYER LEFT BOTTOM RIGHT TOP CURRENT``
+
+with lengths in um from the die origin and currents in mA. A site's current
+is the sum over sign-off's IR solution of the current that leaves the site's
+segments into the rest of the grid, and a segment's current is its own share.
+The sites of each rail add up to the block's 273.3 mA.
+
+Currents per site (mA), VDD:
+
+==========  ======  ======  ======  =======  =======
+y (um)      x 20.3  x 55.3  x 90.3  x 125.3  x 160.3
+==========  ======  ======  ======  =======  =======
+95.21       10.6    27.4    28.0    26.5     10.3
+60.21       11.6    27.1    27.5    26.3     10.7
+25.21       15.4    12.5    12.9    12.3     14.2
+==========  ======  ======  ======  =======  =======
+
+Currents per site (mA), VSS:
+
+==========  ======  ======  ======  =======  =======
+y (um)      x 20.3  x 55.3  x 90.3  x 125.3  x 160.3
+==========  ======  ======  ======  =======  =======
+112.71      4.5     6.0     6.5     6.0      4.3
+77.71       10.6    25.1    25.3    25.0     10.0
+42.71       11.6    27.3    27.4    26.6     10.0
+7.71        11.6    8.3     8.2     8.1      10.9
+==========  ======  ======  ======  =======  =======
+
+The sites over the filter array carry two to three times as much as those
+near the edges of the outline. The worst site of each rail, per segment, against the
+segment's 32 nm width:
+
+==================  ============  ============  ==================  ============  ============
+VDD at 90.315,      Current       Per width     VSS at 90.315,      Current       Per width
+95.210, x (um)      (mA)          (mA/um)       42.710, x (um)      (mA)          (mA/um)
+==================  ============  ============  ==================  ============  ============
+86.864              4.09          128           86.928              4.60          144
+87.632              3.43          107           87.696              3.58          112
+88.400              2.42          76            88.464              2.49          78
+89.168              2.09          65            89.232              2.11          66
+89.936              1.95          61            90.000              2.27          71
+90.704              1.89          59            90.768              2.26          71
+91.472              2.32          73            91.536              2.88          90
+92.240              2.41          75            92.304              3.08          96
+93.008              3.18          100           93.072              4.18          131
+93.776              4.17          130
+Site                27.98                       Site                27.43
+==================  ============  ============  ==================  ============  ============
+
+The outer segments of a square carry the most, since they face the most
+grid. At the worst VDD site about 21 mA of the 28 mA goes down through the
+V6 cuts inside the square and about 7 mA along the straps out of it, and no
+M7 wire outside a square carries more than 0.55 mA. The kit gives no
+current-density rule, so these figures are stated without a limit.
+
+Contacting a site
+-----------------
+
+Each square also holds the reserved tracks that pass through it, about 36 of
+them, and every pin segment has a reserved track 64 nm from its centre on one
+side. The top must contact a segment only within the segment's own 32 nm
+width, centred on it, for example with one strap-width cut. A 32 nm contact
+then keeps the minimum spacing of 32 nm to a 32 nm wire on the neighbouring
+reserved track, and anything wider comes within 48 nm of that track's centre.
+A pad or plate over the square would short the top's own wires on the
+reserved tracks, so none may be drawn there. Where the top does not contact a
+site it may route its reserved-track wires straight through the square.
+
+
+Power
+=====
+
+The specification gives about 91 mW at full rate, 35 mW of logic, 3.0 mW
+for each filter macro and 2.0 mW for each FIFO macro. The sign-off load adds
+the specification's macro figures to the Liberty power of the kit's
+register-file views, which charge every macro 5.84 mW at 1.0625 GHz whether
+or not it is accessed. The macros therefore draw 172.9 mW in place of the
+specification's 56 mW, and the block 191.3 mW in place of about 91 mW, so
+the IR figures below are measured at about twice the specification's load.
+Measured on the workload at TT:
+
+=====================  ============  ======================================================
+Part                   Power (mW)    Made of
+=====================  ============  ======================================================
+Logic                  12.9          combinational 6.7 mW, sequential 6.1 mW
+Clock tree             5.6           buffers and clock gates of both trees
+Filter macros (16)     141.5         93.5 mW of Liberty power and 48.0 mW of specification
+FIFO macros (4)        31.4          23.4 mW of Liberty power and 8.0 mW of specification
+Block                  191.3         273.3 mA at 0.70 V
+=====================  ============  ======================================================
+
+The macro figures and the block total are estimates.
+
+
+IR drop between the levels
+==========================
+
+The IR limit is 2.5% of 0.70 V, 17.5 mV, for the drop from the chip's supply
+to any cell. The block's drop counts from its feed sites with ideal sources
+there, and the chip's own drop down to the sites adds to it, so the limit is
+shared between the levels:
+
+======  =====================  ===================  ==============================
+Rail    Block, measured        Left to the chip     Worst point in the block
+======  =====================  ===================  ==============================
+VDD     12.9 mV (1.85%)        4.6 mV (0.65%)       ``clkbuf_macro_4``, 34.5, 69.9 um
+VSS     14.8 mV (2.12%)        2.7 mV (0.38%)       ``clkbuf_macro_18``, 73.8, 27.0 um
+======  =====================  ===================  ==============================
+
+Both block figures are estimates and are measured at about twice the
+specification's load. The split needs the integrator's agreement.
+
+Reaching the feed sites
+-----------------------
+
+The top owns only the reserved M7 tracks over the block and has no layer
+above M7, so it cannot reach an interior site without a layer of its own
+(finding R26, open for the customer). The nearest alternative is to meet the
+block's M7 straps where they end on the north and south edges. Run ir-edge-1
+solved that case with sign-off's per-instance powers and layer and cut
+resistances in OpenROAD's static solver, the method of run pdn-2, after the
+same script fed at the sites had given sign-off's figures exactly:
+
+======  ===================  ======================================
+Rail    Fed at the sites     Fed only at the strap ends, N and S
+======  ===================  ======================================
+VDD     12.9 mV (1.85%)      54.1 mV (7.73%)
+VSS     14.8 mV (2.12%)      51.4 mV (7.34%)
+======  ===================  ======================================
+
+Fed from the edges the block alone drops three times the whole limit, before
+the chip's wires to the strap ends are counted. These figures are estimates.
+
 
 Port budgets
 ============
 
 Every port is registered at the pin inside the block. A budget is the top's
 share of the period: the input delay on every input and the output delay on
-every output of the interface, counted from the mean clock arrival at the port
-registers, so a ready signal gets the same share as the data it answers.
-Minimum delays are zero. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
-every output loaded with 10 fF.
+every output of the interface, counted from the clock's arrival at the
+reference pin of `Constraints`_, so a ready signal gets the same share as the
+data it answers. Minimum delays are zero. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF.
 
 ==================  ==================================  ======  =====  ======  ==========
 Interface           Ports                               Clock   Side   Layer   Budget

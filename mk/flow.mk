@@ -150,7 +150,7 @@ scan-shift:
 # then the project's own checks, each a make target in SIGNOFF_SCRIPTS.
 # A failed verdict does not stop the checks; the target fails at the end.
 SIGNOFF_OUT := $(BUILD)/signoff/rse
-SIGNOFF_SCRIPTS ?= scan-shift project-checks handoff
+SIGNOFF_SCRIPTS ?= scan-shift project-checks handoff handoff-bad
 
 .PHONY: signoff
 signoff: final

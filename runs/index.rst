@@ -123,3 +123,19 @@ cells without macros, taps or fill.
      - 0
      - 0
      - 5,850
+   * - `pdn-3 <pdn-3.rst>`_
+     - grid on M1 rails alone, two attempts to GDS
+     - +22.1 (stack caps); keep-out not routed
+     - 0
+     - +2.1 (FF, stack caps)
+     - 0 (both)
+     - 0 (stack caps); 39 router violations (keep-out)
+     - 5,854
+   * - `ir-edge-1 <ir-edge-1.rst>`_
+     - static drop fed at the M7 strap ends (finding R26)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -20,19 +20,33 @@ proc read_text {path} {
   return $text
 }
 
-# Sites: net layer x y segments, in um from the die origin
+# Sites: net layer x y segments, in um from the die origin. The flow's list
+# has one line a site. The hand-off list has "site" lines, which add the
+# square and the current, each followed by its "segment" lines.
 proc read_sites {path} {
   set sites {}
   set number 0
   foreach line [split [read_text $path] "\n"] {
     incr number
-    if {[string trim $line] eq ""} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
       continue
     }
-    if {![regexp {^\s*(VDD|VSS)\s+(M\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\d+)\s*$} $line -> net layer x y segments]} {
+    if {[regexp {^\s*(VDD|VSS)\s+(M\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\d+)\s*$} $line -> net layer x y segments]} {
+      lappend sites [list $net $layer $x $y $segments {} {} {}]
+    } elseif {[regexp {^\s*site\s+(VDD|VSS)\s+(M\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+([0-9.]+)\s+(\d+)\s+([0-9.]+)\s*$} \
+                 $line -> net layer x y size segments current]} {
+      lappend sites [list $net $layer $x $y $segments $size $current {}]
+    } elseif {[regexp {^\s*segment\s+(VDD|VSS)\s+(M\d+)\s+((?:-?[0-9.]+\s+){4})([0-9.]+)\s*$} $line -> net layer box current]} {
+      if {[llength $sites] == 0 || [lindex $sites end 5] eq "" || [lindex $sites end 0] ne $net} {
+        error "$path line $number is a segment outside a site of $net"
+      }
+      set site [lindex $sites end]
+      lset site 7 [concat [lindex $site 7] [list [list $net $layer {*}$box $current]]]
+      lset sites end $site
+    } else {
       error "$path line $number is not a feed site: $line"
     }
-    lappend sites [list $net $layer $x $y $segments]
   }
   if {[llength $sites] == 0} {
     error "$path lists no feed site"
@@ -41,15 +55,26 @@ proc read_sites {path} {
 }
 
 proc plant {path} {
-  set sites [read_sites $::env(RSE_FEED_SITES)]
-  lassign [lindex $sites 0] net layer x y segments
-  lset sites 0 [list $net $layer [format %.3f [expr {$x + 10.0}]] $y $segments]
-  set handle [open $path w]
-  foreach site $sites {
-    puts $handle [join $site " "]
+  set output {}
+  set done 0
+  foreach line [split [string trimright [read_text $::env(RSE_FEED_SITES)] "\n"] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    set field [expr {[lindex $words 0] eq "site" ? 3 : 2}]
+    if {!$done && ([lindex $words 0] in {VDD VSS site})} {
+      set x [lindex $words $field]
+      lset words $field [format %.3f [expr {$x + 10.0}]]
+      set line [join $words " "]
+      set done 1
+      puts "$::check: planted the [lindex $words [expr {$field - 2}]] site at $x [lindex $words [expr {$field + 1}]] um 10 um east in $path"
+    }
+    lappend output $line
   }
+  if {!$done} {
+    error "$::env(RSE_FEED_SITES) lists no site to move"
+  }
+  set handle [open $path w]
+  puts $handle [join $output "\n"]
   close $handle
-  puts "$::check: planted the $net site at $x $y um 10 um east in $path"
 }
 
 # Supply pins from a LEF abstract: net layer left bottom right top, in um.
@@ -174,8 +199,46 @@ proc main {} {
   # Every listed site has the pins that the list gives it
   set listed {VDD 0 VSS 0}
   set seen {}
+  set currents {VDD 0.0 VSS 0.0}
   foreach site $sites {
-    lassign $site net layer x y segments
+    lassign $site net layer x y segments size current segment_list
+    if {$size ne ""} {
+      if {abs($size - $feed_size) > $tolerance} {
+        miss "$net site at $x $y um has a $size um square, not $feed_size um"
+      }
+      if {[llength $segment_list] != $segments} {
+        miss "$net site at $x $y um lists [llength $segment_list] segments, not $segments"
+      }
+      set sum 0.0
+      foreach segment $segment_list {
+        lassign $segment segment_net segment_layer left bottom right top segment_current
+        set sum [expr {$sum + $segment_current}]
+        set match 0
+        foreach pin $pins {
+          lassign $pin pin_net pin_layer pin_left pin_bottom pin_right pin_top
+          if {$pin_net eq $segment_net && $pin_layer eq $segment_layer && abs($pin_left - $left) <= $tolerance &&
+              abs($pin_bottom - $bottom) <= $tolerance && abs($pin_right - $right) <= $tolerance &&
+              abs($pin_top - $top) <= $tolerance} {
+            set match 1
+            break
+          }
+        }
+        if {!$match} {
+          miss "$net segment $left $bottom $right $top um of the site at $x $y um is no pin of the abstract"
+        }
+        if {$left < $x - $half - $tolerance || $right > $x + $half + $tolerance ||
+            $bottom < $y - $half - $tolerance || $top > $y + $half + $tolerance} {
+          miss "$net segment $left $bottom $right $top um lies outside the square of its site at $x $y um"
+        }
+        if {!($segment_current > 0)} {
+          miss "$net segment $left $bottom $right $top um of the site at $x $y um carries no current"
+        }
+      }
+      if {abs($sum - $current) > 0.001 * ($segments + 1)} {
+        miss "$net site at $x $y um gives $current mA, its segments $sum mA"
+      }
+      dict set currents $net [expr {[dict get $currents $net] + $current}]
+    }
     dict incr listed $net
     if {[dict exists $seen "$net $x $y"]} {
       miss "$net site at $x $y um is listed twice"
@@ -189,7 +252,11 @@ proc main {} {
     }
   }
   foreach net {VDD VSS} {
-    puts "$::check: $net sites [dict get $listed $net], pins [dict get $counts $net]"
+    set line [format "%s: %s sites %d, pins %d" $::check $net [dict get $listed $net] [dict get $counts $net]]
+    if {[dict get $currents $net] > 0} {
+      append line [format ", listed current %.1f mA" [dict get $currents $net]]
+    }
+    puts $line
     if {[dict get $listed $net] == 0 || [dict get $counts $net] == 0} {
       miss "$net has no feed site or no pin"
     }
