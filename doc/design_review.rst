@@ -318,7 +318,7 @@ checkout (``make signoff``).
        above it, and how the chip drives an M7 feed point is the chip's. The
        block's figure assumes ideal sources at the sites, as sign-off does.
        Fed only at the M7 strap ends on the north and south edges, the block
-       alone would drop about 7.5%.
+       alone would drop 7.90% on VDD and 7.40% on VSS.
      - Run ir-edge-1. Open for the customer.
    * - R27
      - The disc formula gives 14 mV at 35 um but leaves out the feed vias
@@ -345,7 +345,7 @@ checkout (``make signoff``).
      - moderate
      - The kit's technology LEF has no current-density rules, so none can be
        checked. The feed-point list and the integration notes give each
-       site's and each segment's current (worst segment 4.6 mA, 144 mA/um).
+       site's and each segment's current (worst segment 4.6 mA, 143 mA/um).
      - Open.
 
 The review also recomputed, and found to hold, the port slacks, the macro

@@ -9,9 +9,8 @@ give what the top needs to place, clock, power and time the block. The ports
 themselves are specified in the Goshenite-RSE interface specification, and
 the design in the Goshenite-RSE block specification.
 
-The figures on this page come from the routed database of the closure run
-(results folder ``base``) and from sign-off's power and IR run on it, the
-power run of signoff-c2. Every figure that depends on the register files
+The figures on this page come from the routed database of run signoff-c2
+and from sign-off's power and IR run on it, except where a run is named. Every figure that depends on the register files
 rests on their typical-only views and is an estimate.
 
 
@@ -68,16 +67,16 @@ placement, so it is not part of CI. ``make signoff`` runs it after ``make
 handoff``, as the last of its own checks, on every full build from a clean
 checkout.
 
-On the closure run the timing check gave the same slacks as sign-off to the
+On signoff-c2 the timing check gave the same slacks as sign-off to the
 tenth of a picosecond:
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ps)   Hold (ps)
 =====  ======  ===========  ==========
-func   SS      +22.1        +27.7
-func   FF      +263.0       +2.1
-shift  SS      +700.0       +27.7
-shift  FF      +810.5       +2.1
+func   SS      +30.9        +26.1
+func   FF      +245.6       +9.3
+shift  SS      +701.7       +26.1
+shift  FF      +812.3       +9.3
 =====  ======  ===========  ==========
 
 
@@ -133,12 +132,12 @@ applies its own on-chip variation to them.
 Corner    Clock       Earliest, rise and   Latest, rise and
                       fall (ps)            fall (ps)
 ========  ==========  ===================  ===================
-SS        core_clk    203.7, 218.6         319.6, 337.8
-SS        fab_clk     130.7, 149.9         162.4, 179.0
-TT        core_clk    155.7, 162.9         248.9, 263.6
-TT        fab_clk     98.5, 106.1          121.3, 128.0
-FF        core_clk    128.8, 132.8         208.2, 220.8
-FF        fab_clk     80.2, 82.8           98.2, 100.5
+SS        core_clk    214.1, 232.0         289.1, 312.7
+SS        fab_clk     137.2, 155.9         161.8, 185.0
+TT        core_clk    161.4, 169.5         223.7, 237.6
+TT        fab_clk     102.4, 109.6         122.1, 131.4
+FF        core_clk    130.6, 134.5         187.8, 199.1
+FF        fab_clk     82.9, 84.9           99.7, 102.9
 ========  ==========  ===================  ===================
 
 
@@ -153,10 +152,11 @@ Liberty. Its header names the mode, the corner and the reference pins.
 Every port budget counts from the clock's arrival at a reference pin, the
 register clock pin nearest the mean arrival of its clock at that corner, as
 sign-off chooses it. The corners choose different pins, so each file must be
-used at its own corner. Used at FF, the SS file's ``core_clk`` pin arrives
-3.1 ps before the FF file's and its ``fab_clk`` pin 5.6 ps before, which
-moved the FF setup slack in ``func`` from +263.0 to +267.2 ps. At TT the
-differences are 2.0 and 7.4 ps.
+used at its own corner. On the routed database of attempt A of run pdn-3,
+used at FF, the SS file's ``core_clk`` pin arrived 3.1 ps before the FF
+file's and its ``fab_clk`` pin 5.6 ps before, which moved the FF setup slack
+in ``func`` from +263.0 to +267.2 ps. At TT the differences were 2.0 and 7.4
+ps.
 
 The kit's clock gates (the ICG cells of ``asap7sc7p5t_SEQ``) carry a ``when``
 condition on their ``combinational_fall`` arc. With it, OpenSTA passes no
@@ -231,16 +231,16 @@ followed by one line for each of its strap segments,
 with lengths in um from the die origin and currents in mA. A site's current
 is the sum over sign-off's IR solution of the current that leaves the site's
 segments into the rest of the grid, and a segment's current is its own share.
-The sites of each rail add up to the block's 273.3 mA.
+The sites of each rail add up to the block's 273.2 mA.
 
 Currents per site (mA), VDD:
 
 ==========  ======  ======  ======  =======  =======
 y (um)      x 20.3  x 55.3  x 90.3  x 125.3  x 160.3
 ==========  ======  ======  ======  =======  =======
-95.21       10.6    27.4    28.0    26.5     10.3
+95.21       10.6    27.4    27.9    26.5     10.3
 60.21       11.6    27.1    27.5    26.3     10.7
-25.21       15.4    12.5    12.9    12.3     14.2
+25.21       15.4    12.4    12.9    12.3     14.3
 ==========  ======  ======  ======  =======  =======
 
 Currents per site (mA), VSS:
@@ -248,10 +248,10 @@ Currents per site (mA), VSS:
 ==========  ======  ======  ======  =======  =======
 y (um)      x 20.3  x 55.3  x 90.3  x 125.3  x 160.3
 ==========  ======  ======  ======  =======  =======
-112.71      4.5     6.0     6.5     6.0      4.3
-77.71       10.6    25.1    25.3    25.0     10.0
-42.71       11.6    27.3    27.4    26.6     10.0
-7.71        11.6    8.3     8.2     8.1      10.9
+112.71      4.5     6.0     6.4     6.0      4.3
+77.71       10.5    25.1    25.3    24.9     10.0
+42.71       11.6    27.3    27.4    26.6     10.1
+7.71        11.6    8.4     8.2     8.1      10.9
 ==========  ======  ======  ======  =======  =======
 
 The sites over the filter array carry two to three times as much as those
@@ -262,23 +262,24 @@ segment's 32 nm width:
 VDD at 90.315,      Current       Per width     VSS at 90.315,      Current       Per width
 95.210, x (um)      (mA)          (mA/um)       42.710, x (um)      (mA)          (mA/um)
 ==================  ============  ============  ==================  ============  ============
-86.864              4.09          128           86.928              4.60          144
-87.632              3.43          107           87.696              3.58          112
-88.400              2.42          76            88.464              2.49          78
-89.168              2.09          65            89.232              2.11          66
-89.936              1.95          61            90.000              2.27          71
-90.704              1.89          59            90.768              2.26          71
-91.472              2.32          73            91.536              2.88          90
-92.240              2.41          75            92.304              3.08          96
-93.008              3.18          100           93.072              4.18          131
-93.776              4.17          130
-Site                27.98                       Site                27.43
+86.864              4.08          128           86.928              4.59          143
+87.632              3.43          107           87.696              3.57          112
+88.400              2.42          76            88.464              2.48          78
+89.168              2.09          65            89.232              2.10          66
+89.936              1.95          61            90.000              2.26          71
+90.704              1.88          59            90.768              2.26          70
+91.472              2.32          72            91.536              2.88          90
+92.240              2.41          75            92.304              3.07          96
+93.008              3.18          99            93.072              4.17          130
+93.776              4.16          130
+Site                27.91                       Site                27.38
 ==================  ============  ============  ==================  ============  ============
 
 The outer segments of a square carry the most, since they face the most
-grid. At the worst VDD site about 21 mA of the 28 mA goes down through the
-V6 cuts inside the square and about 7 mA along the straps out of it, and no
-M7 wire outside a square carries more than 0.55 mA. The kit gives no
+grid. On attempt A of run pdn-3, about 21 mA of the 28 mA at the worst VDD
+site went down through the V6 cuts inside the square and about 7 mA along
+the straps out of it, and no M7 wire outside a square carried more than 0.55
+mA. The kit gives no
 current-density rule, so these figures are stated without a limit.
 
 Contacting a site
@@ -303,18 +304,18 @@ for each filter macro and 2.0 mW for each FIFO macro. The sign-off load adds
 the specification's macro figures to the Liberty power of the kit's
 register-file views, which charge every macro 5.84 mW at 1.0625 GHz whether
 or not it is accessed. The macros therefore draw 172.9 mW in place of the
-specification's 56 mW, and the block 191.3 mW in place of about 91 mW, so
+specification's 56 mW, and the block 191.2 mW in place of about 91 mW, so
 the IR figures below are measured at about twice the specification's load.
 Measured on the workload at TT:
 
 =====================  ============  ======================================================
 Part                   Power (mW)    Made of
 =====================  ============  ======================================================
-Logic                  12.9          combinational 6.7 mW, sequential 6.1 mW
-Clock tree             5.6           buffers and clock gates of both trees
+Logic                  12.8          combinational 6.7 mW, sequential 6.1 mW
+Clock tree             5.5           buffers and clock gates of both trees
 Filter macros (16)     141.5         93.5 mW of Liberty power and 48.0 mW of specification
 FIFO macros (4)        31.4          23.4 mW of Liberty power and 8.0 mW of specification
-Block                  191.3         273.3 mA at 0.70 V
+Block                  191.2         273.2 mA at 0.70 V
 =====================  ============  ======================================================
 
 The macro figures and the block total are estimates.
@@ -331,8 +332,8 @@ shared between the levels:
 ======  =====================  ===================  ==============================
 Rail    Block, measured        Left to the chip     Worst point in the block
 ======  =====================  ===================  ==============================
-VDD     12.9 mV (1.85%)        4.6 mV (0.65%)       ``clkbuf_macro_4``, 34.5, 69.9 um
-VSS     14.8 mV (2.12%)        2.7 mV (0.38%)       ``clkbuf_macro_18``, 73.8, 27.0 um
+VDD     13.5 mV (1.93%)        4.0 mV (0.57%)       ``clkbuf_macro_8``, 67.4, 69.9 um
+VSS     12.5 mV (1.78%)        5.0 mV (0.72%)       FIFO macro 1, 68.0, 16.1 um
 ======  =====================  ===================  ==============================
 
 Both block figures are estimates and are measured at about twice the
@@ -352,8 +353,8 @@ same script fed at the sites had given sign-off's figures exactly:
 ======  ===================  ======================================
 Rail    Fed at the sites     Fed only at the strap ends, N and S
 ======  ===================  ======================================
-VDD     12.9 mV (1.85%)      54.1 mV (7.73%)
-VSS     14.8 mV (2.12%)      51.4 mV (7.34%)
+VDD     13.5 mV (1.93%)      55.3 mV (7.90%)
+VSS     12.5 mV (1.78%)      51.8 mV (7.40%)
 ======  ===================  ======================================
 
 Fed from the edges the block alone drops three times the whole limit, before

@@ -139,3 +139,19 @@ cells without macros, taps or fill.
      - n/a
      - n/a
      - n/a
+   * - `signoff-c2 <signoff-c2.rst>`_
+     - make signoff from a clean checkout, whole sign-off (SIGNOFF PASS)
+     - +30.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 5,833
+   * - `release-1.0 <release-1.0.rst>`_
+     - release run on signoff-c2 (SIGNOFF PASS)
+     - +30.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 5,833

@@ -1,16 +1,16 @@
 name,figure,value
 rse,bench_events_per_kcycle,1000
 rse,bench_latency_cycles,9
-rse,cell_area_um2,5853.37
+rse,cell_area_um2,5832.7
 rse,core_area_um2,20720.4
 rse,die_area_um2,21751.5
 rse,excepted_endpoints,872
 rse,exceptions,15
-rse,hold_slack_ns,0.007025
+rse,hold_slack_ns,0.009276
 rse,max_delays_ns,0.941
 rse,period_ns,0.941
-rse,power_mw,191.316
-rse,setup_slack_ns,0.03861
-rse,synth_cells,29610
+rse,power_mw,191.224
+rse,setup_slack_ns,0.030927
+rse,synth_cells,29765
 rse,timed_endpoints,34559
-rse,wire_length_um,237915
+rse,wire_length_um,238727

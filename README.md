@@ -13,59 +13,113 @@ is one flat instance, closed on ASAP7 with M8 and M9 removed, at 1.0625 GHz
 
 ![Routed design](runs/rse_final.png)
 
-The picture shows the routed design (run signoff-c1, power grid hidden): the four hash columns of filter macros
-(generation 0 above generation 1) north of the centre, the FIFO macros on the
-south edge, ingress pins west, egress east, reports south, AHB, clocks and
-test north.
+The picture shows the released routed design (run signoff-c2, power grid
+hidden): the four hash columns of filter macros (generation 0 above
+generation 1) north of the centre, the FIFO macros on the south edge,
+ingress pins west, egress east, reports south, AHB, clocks and test north.
 
 ## Targets and results
 
-Figures come from run signoff-c1 (runs/signoff-c1.rst): `make signoff
-THREADS=8` from a clean checkout of commit 39fcb62 (49 minutes 46 seconds),
-and `signoff run signoff/rse.toml --record` on the same results. Every
-figure that passes through a register file rests on the macros'
-typical-only views and is an estimate.
+Every figure comes from run signoff-c2 (runs/signoff-c2.rst): `make signoff
+THREADS=8` from a clean clone of commit 439e0d0 with an empty build folder,
+whose unedited verdict was SIGNOFF PASS. Every figure that passes through a
+register file rests on the macros' typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +26.6 ps (estimate) | signoff-c1 |
-| Fabric clock setup | 2.5 ns, 75 ps | met | signoff-c1 |
-| Hold, SS, TT and FF | 0 ps or better | +8.6 ps at FF, every mode and corner | signoff-c1 |
-| Slew and capacitance | Liberty's limits, 320 ps | 0 pins over; worst 301 ps | signoff-c1 |
-| Throughput | at least 1000 events per kcycle | 1000 | bench `test=workload`, signoff-c1 |
-| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-c1 |
-| Cells | corrected to the measured count in doc/plan.rst | 29,765 synthesized; 37,643 routed | signoff-c1 |
-| Outline | 1.5:1 at 50% utilization | 180.63 x 120.42 um die, 49.96% starting, 55.10% routed | signoff-c1 |
-| SLVT share | at most 32% | 1.10% of cells | signoff-c1 (`check_slvt_share`) |
-| Static IR drop | at most 2.5% per rail | 1.75% VDD, 1.73% VSS (estimate) | signoff-c1 |
-| Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres; 0 shapes above M7 in the GDS | signoff-c1 |
-| DRC | no class beyond a stock block's | 0 judged markers (50 sampled windows) | signoff-c1 |
-| LVS, equivalence, crossings | pass | pass | signoff-c1 |
-| Port clock skew | at most 28 ps | 26.1 ps | signoff-c1 (`check_port_clocks`) |
-| Power (workload, TT) | | 191.4 mW (estimate) | signoff-c1 |
-| Coverage | 90% lines and branches | pass | signoff-c1 |
-| Mutants | 26 of 30 and 14 of 20 | pass; survivors 12, 94, 103, 105 listed | signoff-c1 |
+| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +30.9 ps (estimate); worst path `rpt_ready` to the FIFO count | signoff-c2, 439e0d0 |
+| Fabric clock setup, 75 ps | 2.5 ns | +513.8 ps (AHB read data to `ahb_hrdata`) | signoff-c2, 439e0d0 |
+| Crossings, bounded to one core period | 941 ps | +701.7 ps | signoff-c2, 439e0d0 |
+| Hold, 8 ps, at SS, TT and FF | 0 ps or better | +9.3 ps at FF, +18.6 ps at TT, +26.1 ps at SS | signoff-c2, 439e0d0 |
+| Scan shift at 100 MHz | 10 ns | setup +701.7 ps at SS; 8 chains, 7,152 flops, 0 wrong bits | signoff-c2, 439e0d0 |
+| Port budgets | 425, 470, 375 ps and 1.25 ns | met with the slacks above; port skew 31.3 ps of 47.1 (command), 26.4 ps of 28 (`check_port_clocks`) | signoff-c2, 439e0d0 |
+| Slew and capacitance | Liberty's limits, 320 ps | 0 pins over; worst 248.2 ps, 12.0 fF of 23.0 | signoff-c2, 439e0d0 |
+| Clock slew at TT | 60 ps | 39.9 ps | signoff-c2, 439e0d0 |
+| Throughput | one event a core cycle | 1000 events per 1000 cycles | bench `test=workload`, signoff-c2 |
+| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-c2 |
+| Cells | about 50,000 placed, corrected in doc/plan.rst | 29,765 synthesized; 37,479 placed | signoff-c2, 439e0d0 |
+| Outline | 1.5:1 at 50% starting utilization, frozen | 180.63 x 120.42 um die (21,751 um2, inside the limits' goal), 49.96% starting, 55.02% routed | signoff-c2, 439e0d0 |
+| SLVT share | at most 32% of cells | 1.12% of cells | signoff-c2 (`check_slvt_share`) |
+| Static IR drop | at most 2.5% per rail | 1.93% VDD (13.5 mV), 1.78% VSS (12.5 mV) (estimate) | signoff-c2, 439e0d0 |
+| Power layers | M1 rails, M5 to M7 straps, fed from M7 | M1 rails, stack landing metal on M2 to M4 only, M5 to M7 straps, 35 M7 feed sites | signoff-c2 (`check_supply_layers`) |
+| Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres; 0 shapes above M7 in the GDS | signoff-c2 |
+| DRC | no class beyond a stock block's | 0 judged markers (50 of 247 windows sampled) | signoff-c2, 439e0d0 |
+| LVS, equivalence, crossings | pass | pass | signoff-c2, 439e0d0 |
+| Power (workload, TT) | about 91 mW (3.0 and 2.0 mW a macro) | 191.2 mW, of which 172.9 mW macros (estimate) | signoff-c2, 439e0d0 |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff-c2, 439e0d0 |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30, 17 of 20; survivors 94, 103, 105 | signoff-c2, 439e0d0 |
 
 ## Status
 
-The `make signoff` run from a clean checkout (signoff-c1) gave SIGNOFF FAIL
-only because four pending rows had nothing left under them (IR, V1.S.3,
-slew) and two recorded figures had moved. With those rows removed and the
-figures recorded, `signoff run signoff/rse.toml --record` on the same
-results gave SIGNOFF PASS, and every project check passed. `signoff/pending`
-is empty.
+Closed. The block signs off from a clean checkout at every target of the
+specification (signoff-c2), with the power grid on M1 rails alone (M2 rails
+dropped, runs/pdn-3.rst). The testbench covers a reset pulse at every phase
+of both crossing transfers (review finding R18), and the hand-off views carry
+supplies, area and insertion delay and are each checked on the written file.
 
-Open, outside the command: the top cannot drive an interior M7 feed site
-from its reserved M7 tracks alone (doc/design_review.rst, R23 and R26); the
-grid's M2 follow-pin rails need the customer's acceptance against the
-requirement's M1 rails (R24); no current-density rule is checked at the feed
-sites, since the kit has none (R29). `make handoff-bad` is not part of CI.
+Open:
+
+- The top cannot drive an interior M7 feed site from its reserved M7 tracks
+  alone (doc/design_review.rst, R23 and R26). Fed only at the strap ends on
+  the north and south edges, the block alone would drop 7.90% on VDD and
+  7.40% on VSS (run ir-edge-1, an estimate).
+- The IR figure is measured at about twice the specification's load,
+  because the sign-off load adds the specification's macro figures to the
+  Liberty power of the kit's register-file views. The block takes 13.5 mV
+  on VDD and 12.5 mV on VSS of the 17.5 mV, which leaves the chip 4.0 and
+  5.0 mV.
+- No current-density rule is checked at the feed sites, since the kit has
+  none (R29). The worst segment carries about 4.6 mA on 32 nm.
+- Mutants 94, 103 and 105 survive. The bench may not reach inside the
+  design, and none of them shows at the ports within a simulation
+  (doc/plan.rst, Verification).
+- The command's DRC judges 50 of the die's 247 windows.
+- signoff-c2 compared against a record whose netlist had been synthesized
+  under the wrong list of excluded cells (runs/signoff-c2.rst). Its figures
+  lay within the record's 2%, and the record was renewed from signoff-c2,
+  but no clean run has yet compared against the renewed record.
 
 RTL freeze: the RTL is frozen at the commit that declares it here. The
 outline is fixed at a die of 180.63 x 120.42 um (21,751 um2, 1.5:1), with a
 core of 178.47 x 116.10 um, from 29,765 synthesized cells and the 20 macros
-at 50% utilization. A later RTL change needs a reason from a report, a
-review or a failing test.
+at 50% utilization, and the limits hold it as a goal. A later RTL change
+needs a reason from a report, a review or a failing test.
+
+## Release 1.0
+
+Release 1.0 is commit 439e0d0, signed off by run signoff-c2 (`make signoff`
+from a clean clone, SIGNOFF PASS unedited) and by `signoff run
+signoff/rse.toml --release` on its results, which also gave SIGNOFF PASS
+(runs/release-1.0.rst). The later commits add only the records of these runs,
+the documents and a renewed `runs/signoff.csv`. `make handoff` wrote these
+views, each checked on the written file:
+
+| View | SHA-256 |
+|---|---|
+| `rse.gds` | `6e8d15b59233fb1585ba2f5edf734496ac0db5bd9401c4efcc2b805cee4729e3` |
+| `rse.lef` | `533eed971a0e8e1f2388f7e2795d2dad77e76b31d27c3563163ad089cf2a01ca` |
+| `rse.v` | `ddad732d0de1775d99810c99fc652acb525f1029b92745fc9fda323b4a9995f9` |
+| `rse_pg.v` | `df1ad7ac098b6e91e593cf615b5d308c6c89ff8627f8148837bece29e1b16d3b` |
+| `rse.spef` | `ead472afec822b58d6f566db0f24c317e8e7911ac6935f322ecb639ac55defc2` |
+| `rse_feed_sites.txt` | `837698910dc4d5f517d37f74df43c6c0712207c8d539eb2a1371d3368f4f9c88` |
+| `rse_slow.lib` | `3dcc625c8389e4d46eadb2de5644764e08beb6a001286e1798f5f6ed3da0b7e4` |
+| `rse_typical.lib` | `aaad8d0992fcd0eaa6fbfb2bf1edb86055224cc33b7d5745a10e3ce5d65bee0f` |
+| `rse_fast.lib` | `26262bd0cc2662004af8db86c62093e5a05fd4aced5ca9432afd3244bb3b15d0` |
+| `rse_func_slow.sdc` | `994752ce62d2ca5e0c3a3e9ee475e96f26731a039cde036cd553eede4a231b4e` |
+| `rse_func_typical.sdc` | `3b0c8ed2377834434e3afa4feca1afbb3b0f119f855ae78120d5953efb06edef` |
+| `rse_func_fast.sdc` | `0b81fa4aff51b04872b3d0d422cc3a077196e5785dba5ec19b59a78d4b3370f6` |
+| `rse_shift_slow.sdc` | `b03e794952510fc4f4b0a05751d249cfe23f4a28f8f007e80bfefc27a3581e75` |
+| `rse_shift_typical.sdc` | `36a9ace8a18d58efa955b1e7d7e7bf4c21c88aff4a70faf625ac126055f0bbc7` |
+| `rse_shift_fast.sdc` | `42d44ba0f47e88d2dad42c5a1563911b33d518348cdf2d89fbabffc876f94220` |
+
+Not checked: current density at the feed sites (the kit has no rule), DRC
+outside the 50 sampled windows of the die's 247 (a second draw of 50 on the
+record run also found none), and the register files' own layout, which the
+kit does not give. Every figure that rests on the register files'
+typical-only views (setup through a macro, power, IR drop) is an estimate.
+The `shift` SDC files assume the kit's clock-gate views without the `when`
+condition on their falling arc, as sign-off reads them (doc/integration.rst,
+Constraints).
 
 ## Layout
 
@@ -90,8 +144,9 @@ The test command, which CI runs:
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 `mutants`, `coverage`), synthesis and the flow through placement with its
 stage gates, the early sign-off run on the placed database, the floorplan
-check and that check on a copy with one macro turned the wrong way. It takes
-about 8 minutes on 8 threads.
+check and that check on a copy with one macro turned the wrong way, and the
+supply-layer check on the placed database and on a copy with M2 rails drawn.
+It takes about 10 minutes on 8 threads.
 
 Other targets: `make sim` (the bench), `make sim-depths` (the workload at
 WINDOW_DEPTH 6 and 12), `make model` (Murphi, outside CI), `make kit`,
@@ -102,7 +157,14 @@ then routing of the touched nets; runs/eco-1.rst),
 `make project-checks` and `make project-checks-bad` (the project's own
 checks, and each of them on a broken copy), and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run signoff/rse.toml` and then
-the project's own checks. A whole `make signoff` took 50 minutes on 8 threads (signoff-c1). `make handoff` writes the hand-off views, `make handoff-bad` runs their checks on broken copies, `make picture` draws the routed layout.
+the project's own checks, the hand-off views and their checks on broken
+copies. A whole `make signoff` took 1 hour 5 minutes on 8 threads, sharing the
+machine (signoff-c2).
+`make handoff` writes the hand-off views from the routed database and the
+sign-off output folder, `make handoff-bad` runs their checks on broken
+copies (it needs the routed views, so it runs in `make signoff`, not in CI),
+`make ir-edge-feed` repeats the edge-feed drop analysis, and `make picture`
+draws the routed layout.
 
 ## Tools
 
