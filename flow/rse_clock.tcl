@@ -227,6 +227,39 @@ foreach net [$block getNets] {
 puts "clock: $leaf_moves leaf buffers moved"
 global_connect
 
+# Leaf buffers sized to their load
+# The tree builder sizes every buffer for the trunk. A leaf drives about
+# nine flops beside it, which a BUFx5 does within the slew limit for
+# under half the internal power of a BUFx12 and half its input load.
+set leaf_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_L]
+set leaf_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set flops 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "NULL" || $flops == 0 || $others > 0 || ![string match BUFx12* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $driver swapMaster $leaf_master
+  incr leaf_swaps
+}
+puts "clock: $leaf_swaps leaf buffers resized to [$leaf_master getName]"
+
+source $::env(RSE_FLOW)/rse_scan_restitch.tcl
+
 # Port budgets from the mean arrival
 # The constraints are read again with the tree built, so that every port
 # delay counts from the mean clock arrival at the registers.
@@ -235,14 +268,17 @@ source $::env(RSE_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 flow_report_corners "clock tree"
+source $::env(RSE_FLOW)/rse_hold_classes.tcl
+hold_classes "clock tree" 20
 
 # Setup and hold repair at both corners
-# Every scan input sits one flop from the next, so hold repair buffers
-# thousands of short paths. The resizer's stock limit of 20% new buffers
-# stops it with an error, so it gets 35%.
+# The resizer's stock limit of 20% new buffers stopped it with an error
+# when every scan link needed a buffer, so it keeps 35%.
 repair_timing_helper -max_buffer_percent 35
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 flow_report_corners "clock tree repaired"
+hold_classes "clock tree repaired" 5
 report_design_area
+report_power -corner fast

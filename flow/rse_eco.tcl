@@ -2,6 +2,10 @@
 source $::env(RSE_ROOT)/flow/lib.tcl
 set platform $::env(RSE_PLATFORM)
 set results $::env(RSE_RESULTS)
+set input [expr {[info exists ::env(RSE_ECO_INPUT)] ? $::env(RSE_ECO_INPUT) : "$results/6_final.odb"}]
+set spef [expr {[info exists ::env(RSE_ECO_SPEF)] ? $::env(RSE_ECO_SPEF) : "$results/6_final.spef"}]
+set output [expr {[info exists ::env(RSE_ECO_OUTPUT)] ? $::env(RSE_ECO_OUTPUT) : "$results/7_eco.odb"}]
+set hold_margin [expr {[info exists ::env(RSE_ECO_HOLD_MARGIN)] ? $::env(RSE_ECO_HOLD_MARGIN) : 5}]
 
 # Libraries
 define_corners slow fast
@@ -14,14 +18,14 @@ foreach {corner process} {slow SS fast FF} {
 }
 
 # Design and constraints
-read_db $results/6_final.odb
+read_db $input
 set ::clock_tree_built 1
 read_sdc $::env(RSE_ROOT)/flow/rse.sdc
 set_propagated_clock [all_clocks]
 set ::env(PLATFORM_DIR) $platform
 source $::env(RSE_ROOT)/flow/rse_rc.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
+  read_spef -corner $corner $spef
 }
 
 foreach pattern $::env(RSE_DONT_USE) {
@@ -66,6 +70,14 @@ report_check_types -max_slew -violators -digits 1
 report_checks -path_delay min -digits 1 -corner fast
 puts "before: router markers [eco_router_markers]"
 
+# Nothing to repair
+set hold_worst [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}}]]
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $hold_worst >= $hold_margin} {
+  puts [format "eco: nothing to repair, hold WNS %.1f ps against a margin of %s ps" $hold_worst $hold_margin]
+  write_db $output
+  exit
+}
+
 # Repair
 remove_fillers
 set pins_before [eco_net_pins]
@@ -75,7 +87,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7 -signal M2-M7
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
@@ -145,7 +157,7 @@ proc eco_detailed_route {args} {
 
 # Same arguments as the flow's route stage
 set_propagated_clock [all_clocks]
-eco_detailed_route -output_drc $results/7_eco_drc.rpt -output_maze $results/7_eco_maze.log \
+eco_detailed_route -output_drc [file rootname $output]_drc.rpt -output_maze [file rootname $output]_maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 puts "after: router markers [eco_router_markers]"
 
@@ -154,8 +166,13 @@ filler_placement $::env(RSE_FILL_CELLS)
 global_connect
 check_placement
 
-write_db $results/7_eco.odb
-write_def $results/7_eco.def
+write_db $output
+
+# As a flow stage the ECO ends here, and the final report extracts again
+if {[info exists ::env(RSE_ECO_INPUT)]} {
+  exit
+}
+write_def [file rootname $output].def
 
 # Extracted figures
 define_process_corner -ext_model_index 0 X

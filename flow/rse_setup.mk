@@ -68,13 +68,17 @@ export POST_GLOBAL_PLACE_TCL = $(RSE_FLOW)/rse_scan_chains.tcl
 # constraints to be read again with the tree in place (rse_clock.tcl).
 export PRE_CTS_TCL = $(RSE_FLOW)/rse_clock_prepare.tcl
 export POST_CTS_TCL = $(RSE_FLOW)/rse_clock.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's dummy loads balance leaf loads at the cost of clock
+# power, and without them the tree needed fewer hold buffers, so they are
+# off. CTS_ARGS stands in for every CTS_* setting.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Detailed routing took up to 18 ps of hold slack from the global-route
-# figure on a few endpoints, so hold is repaired to 15 ps.
+# Hold is repaired to zero slack after the tree and at global route, and
+# the hold ECO after detailed routing (mk/eco.mk) mends the endpoints that
+# routing moves below it.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 0
 
 # Repair margins
 # A net of 83 loads left at 366 ps after routing against the 320 ps limit

@@ -57,7 +57,8 @@ FLOW_LIB := $(ROOT)/flow/lib.tcl $(ROOT)/flow/rse_setup.mk
 FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/,rse_outline.tcl rse_floorplan.tcl rse_grid.tcl rse_scan.tcl \
   rse_taps.tcl rse_power.tcl rse_power_pins.tcl rse_stack_caps.tcl)
 PLACE_HOOKS := $(addprefix $(ROOT)/flow/,rse_scan_chains.tcl rse_place.tcl)
-CTS_HOOKS := $(addprefix $(ROOT)/flow/,rse_rc.tcl rse_clock_prepare.tcl rse_clock.tcl)
+CTS_HOOKS := $(addprefix $(ROOT)/flow/,rse_rc.tcl rse_clock_prepare.tcl rse_clock.tcl rse_scan_restitch.tcl \
+  rse_hold_classes.tcl)
 ROUTE_HOOKS := $(ROOT)/flow/rse_route_report.tcl
 
 SYNTH_ODB := $(RESULTS)/1_synth.odb
@@ -108,8 +109,10 @@ $(GRT_ODB): $(CTS_ODB) $(ROUTE_HOOKS)
 
 grt: cts $(GRT_ODB)
 
-$(ROUTE_ODB): $(GRT_ODB)
-	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(ROUTE_ODB): $(GRT_ODB) $(ECO_HOOKS)
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell
+	$(route_eco)
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_route.sdc
 
 route: grt $(ROUTE_ODB)
 

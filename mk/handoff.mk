@@ -46,15 +46,17 @@ $(HANDOFF_WORK)/source.stamp: $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(HAN
 	echo $(RESULTS) > $@
 
 # Copies
-$(HANDOFF)/rse.gds: $(HANDOFF_WORK)/source.stamp
-	cp $(RESULTS)/6_final.gds $@
+# The GDS dates and the SPEF date line are fixed, so that a rebuild of the
+# same commit gives the same checksums.
+$(HANDOFF)/rse.gds: $(HANDOFF_WORK)/source.stamp $(ROOT)/scripts/clear_view_stamps.py
+	python3 scripts/clear_view_stamps.py $(RESULTS)/6_final.gds $@
 
 $(HANDOFF)/rse.v: $(HANDOFF_WORK)/source.stamp
 	cp $(RESULTS)/6_final.v $@
 
 # The extraction rules have one corner, so one SPEF serves every corner
-$(HANDOFF)/rse.spef: $(HANDOFF_WORK)/source.stamp
-	cp $(RESULTS)/6_final.spef $@
+$(HANDOFF)/rse.spef: $(HANDOFF_WORK)/source.stamp $(ROOT)/scripts/clear_view_stamps.py
+	python3 scripts/clear_view_stamps.py $(RESULTS)/6_final.spef $@
 
 # Abstract and power-aware netlist
 $(HANDOFF)/rse.lef $(HANDOFF)/rse_pg.v &: $(HANDOFF_WORK)/source.stamp $(ROOT)/flow/rse_handoff_abstract.tcl \
