@@ -18,7 +18,8 @@ CHECK_OPENROAD = RSE_ROOT=$(ROOT) QT_QPA_PLATFORM=offscreen openroad -no_init -n
 # its check on a broken run-time copy under build/checks/bad and passes only
 # when the check fails there.
 PROJECT_CHECKS := check-m7-reserved check-gds-layers check-slvt-share check-utilization \
-                  check-port-clocks check-feed-points check-x-after-reset check-targets check-supply-layers
+                  check-port-clocks check-feed-points check-x-after-reset check-targets check-supply-layers \
+                  check-hold-cells
 PROJECT_CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS))
 
 .PHONY: check-bad project-checks project-checks-bad $(PROJECT_CHECKS) $(PROJECT_CHECKS_BAD)
@@ -172,3 +173,14 @@ check-bad:
 	else \
 	  echo "check_floorplan: did not fail on the bad input"; exit 1; \
 	fi
+
+# Hold-repair cells of the routed netlist. The bad copy carries 1,501 more.
+CHECK_NETLIST = $(CHECK_RESULTS)/6_final.v
+
+check-hold-cells:
+	$(call run_check,check_hold_cells,python3 scripts/check_hold_cells.py $(CHECK_NETLIST))
+
+check-hold-cells-bad:
+	$(call expect_fail,check_hold_cells,\
+	  python3 -c 'import sys; text = open(sys.argv[1]).read().rsplit("endmodule", 1); extra = "".join(f"  HB4xp67_ASAP7_75t_L hold{9000000 + index} (.A(plant), .Y(plant_{index}));\n" for index in range(1501)); open(sys.argv[2], "w").write(text[0] + extra + "endmodule" + text[1])' $(CHECK_NETLIST) $(CHECKS_BAD)/hold_cells.v,\
+	  python3 scripts/check_hold_cells.py $(CHECKS_BAD)/hold_cells.v)

@@ -81,3 +81,21 @@ reason = "every access is a word access, and only the top bit of HTRANS tells an
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave has zero wait states and always answers OKAY"
+
+# Release 1.1 targets, derived in the plan (Release targets); the hold-repair
+# cell count has no figure here and is checked by check_hold_cells
+[[goal]]
+figure = "cell_area_um2"
+max = 5400
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.0
+
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 16.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
