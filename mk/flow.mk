@@ -45,19 +45,52 @@ OPENROAD_RUN = RSE_ROOT=$(ROOT) RSE_RESULTS=$(RESULTS) RSE_REPORTS=$(REPORTS) RS
 
 .PHONY: kit synth floorplan place check cts grt route final gds flow-report picture scan-shift
 
+# Stage stamps
+# Each stamp holds the sha256 of the files a stage reads and the settings it
+# uses, and is rewritten only when that text changes. Results depend on
+# stamps rather than on the sources, so a fresh checkout over a kept build
+# folder rebuilds nothing, while any changed input rebuilds its stage and the
+# stages after it.
+STAMPS := $(FLOW_WORK)/stamps/asap7/rse/$(VARIANT)
+KIT_INPUTS := $(KIT)/kit.sha256
+SYNTH_INPUTS := $(STAMPS)/synth.sha256
+FLOORPLAN_INPUTS := $(STAMPS)/floorplan.sha256
+PLACE_INPUTS := $(STAMPS)/place.sha256
+CTS_INPUTS := $(STAMPS)/cts.sha256
+GRT_INPUTS := $(STAMPS)/grt.sha256
+ROUTE_INPUTS := $(STAMPS)/route.sha256
+FINAL_INPUTS := $(STAMPS)/final.sha256
+STAGE_INPUTS := $(KIT_INPUTS) $(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
+  $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS)
+
+.PHONY: FORCE
+FORCE:
+
+# Files are named from the checkout, so that a checkout elsewhere gives the
+# same stamp.
+$(STAGE_INPUTS): FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(STAGE_SETTINGS) && $(if $(strip $(STAGE_FILES)),sha256sum $(patsubst $(ROOT)/%,%,$(STAGE_FILES)),true); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+$(KIT_INPUTS): STAGE_FILES = $(ROOT)/scripts/make_kit.tcl
+$(KIT_INPUTS): STAGE_SETTINGS = 'source $(FLOW_HOME)/platforms/asap7'
+
 kit: $(KIT_STAMP)
 
-$(KIT_STAMP): scripts/make_kit.tcl
+$(KIT_STAMP): $(KIT_INPUTS)
 	tclsh scripts/make_kit.tcl $(KIT)
 	touch $@
 
-# The flow scripts do not track the rse hooks, so a changed hook clears
-# the stages that run it and those after them.
-FLOW_LIB := $(ROOT)/flow/lib.tcl $(ROOT)/flow/rse_setup.mk
+# Hooks
+# The flow scripts do not track the rse hooks, so each list below goes into
+# the stamp of the stage that runs it. The flow reads the wire estimates in
+# rse_rc.tcl each time it loads a design, so they count from the floorplan on.
+FLOW_LIB := $(ROOT)/flow/lib.tcl $(ROOT)/flow/rse_setup.mk $(ROOT)/flow/rse_rc.tcl
 FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/,rse_outline.tcl rse_floorplan.tcl rse_grid.tcl rse_scan.tcl \
   rse_taps.tcl rse_power.tcl rse_power_pins.tcl rse_stack_caps.tcl)
 PLACE_HOOKS := $(addprefix $(ROOT)/flow/,rse_scan_chains.tcl rse_place.tcl)
-CTS_HOOKS := $(addprefix $(ROOT)/flow/,rse_rc.tcl rse_clock_prepare.tcl rse_clock.tcl)
+CTS_HOOKS := $(addprefix $(ROOT)/flow/,rse_clock_prepare.tcl rse_clock.tcl)
 ROUTE_HOOKS := $(ROOT)/flow/rse_route_report.tcl
 
 SYNTH_ODB := $(RESULTS)/1_synth.odb
@@ -69,23 +102,40 @@ ROUTE_ODB := $(RESULTS)/5_route.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-$(SYNTH_ODB): $(KIT_STAMP) $(FLOW_SDC) $(SDC) $(RTL) $(ROOT)/flow/rse_setup.mk
+# Stage inputs
+$(SYNTH_INPUTS): STAGE_FILES = $(RTL) $(FLOW_SDC) $(SDC) $(ROOT)/flow/rse_setup.mk
+$(SYNTH_INPUTS): STAGE_SETTINGS = 'dont_use $(SYNTH_DONT_USE)'
+$(FLOORPLAN_INPUTS): STAGE_FILES = $(FLOW_LIB) $(FLOORPLAN_HOOKS)
+$(FLOORPLAN_INPUTS): STAGE_SETTINGS = 'dont_use $(DONT_USE)' 'outline $(RSE_OUTLINE)'
+$(PLACE_INPUTS): STAGE_FILES = $(FLOW_LIB) $(PLACE_HOOKS)
+$(PLACE_INPUTS): STAGE_SETTINGS = 'dont_use $(DONT_USE)'
+$(CTS_INPUTS): STAGE_FILES = $(FLOW_LIB) $(CTS_HOOKS)
+$(CTS_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
+$(GRT_INPUTS): STAGE_FILES = $(ROUTE_HOOKS)
+$(GRT_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
+$(ROUTE_INPUTS) $(FINAL_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
+
+# Synthesis
+# Only this stage may synthesize. Every later stage calls the flow's do-*
+# targets, which skip its date checks, because those would synthesize again
+# under the later stage's cell list whenever a source is newer than 1_synth.odb.
+$(SYNTH_ODB): $(SYNTH_INPUTS) $(KIT_STAMP)
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	set -o pipefail; RSE_STAGE=synth $(OPENROAD_RUN) flow/rse_report.tcl 2>&1 | tee $(REPORTS)/rse_synth.txt
 
 synth: $(SYNTH_ODB)
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_LIB) $(FLOORPLAN_HOOKS) $(KIT_STAMP)
+$(FLOORPLAN_ODB): $(FLOORPLAN_INPUTS) $(SYNTH_ODB) $(KIT_STAMP)
 	$(ORFS) clean_floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
 floorplan: synth $(FLOORPLAN_ODB)
 	set -o pipefail; RSE_STAGE=floorplan $(OPENROAD_RUN) flow/rse_checks.tcl 2>&1 | tee $(LOGS)/rse_checks_floorplan.log
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(FLOW_LIB) $(PLACE_HOOKS)
+$(PLACE_ODB): $(PLACE_INPUTS) $(FLOORPLAN_ODB)
 	$(ORFS) clean_place
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
 place: floorplan $(PLACE_ODB)
 	set -o pipefail; RSE_STAGE=place $(OPENROAD_RUN) flow/rse_checks.tcl 2>&1 | tee $(LOGS)/rse_checks_place.log
@@ -94,26 +144,24 @@ place: floorplan $(PLACE_ODB)
 check:
 	set -o pipefail; RSE_ODB=$(PLACE_ODB) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# Stages after placement run without the flow's own dependency checks, so
-# that an RTL edit during a run cannot restart synthesis under it.
-$(CTS_ODB): $(PLACE_ODB) $(FLOW_LIB) $(CTS_HOOKS)
+$(CTS_ODB): $(CTS_INPUTS) $(PLACE_ODB)
 	$(ORFS) clean_cts
 	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-cts
 
 cts: place $(CTS_ODB)
 
-$(GRT_ODB): $(CTS_ODB) $(ROUTE_HOOKS)
+$(GRT_ODB): $(GRT_INPUTS) $(CTS_ODB)
 	$(ORFS) clean_route
 	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-grt
 
 grt: cts $(GRT_ODB)
 
-$(ROUTE_ODB): $(GRT_ODB)
+$(ROUTE_ODB): $(ROUTE_INPUTS) $(GRT_ODB)
 	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: grt $(ROUTE_ODB)
 
-$(FINAL_ODB): $(ROUTE_ODB)
+$(FINAL_ODB): $(FINAL_INPUTS) $(ROUTE_ODB)
 	$(ORFS) clean_finish
 	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
