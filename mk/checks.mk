@@ -172,3 +172,18 @@ check-bad:
 	else \
 	  echo "check_floorplan: did not fail on the bad input"; exit 1; \
 	fi
+
+# No SLVT cell in the synthesized netlist, since synthesis maps to LVT alone
+CHECK_NETLIST = $(CHECK_RESULTS)/1_2_yosys.v
+PROJECT_CHECKS += check-synth-slvt
+PROJECT_CHECKS_BAD += check-synth-slvt-bad
+
+.PHONY: check-synth-slvt check-synth-slvt-bad
+
+check-synth-slvt:
+	$(call run_check,check_synth_slvt,RSE_NETLIST=$(CHECK_NETLIST) tclsh scripts/check_synth_slvt.tcl)
+
+check-synth-slvt-bad:
+	$(call expect_fail,check_synth_slvt,\
+	  RSE_NETLIST=$(CHECK_NETLIST) RSE_PLANT=$(CHECKS_BAD)/synth_slvt.v tclsh scripts/check_synth_slvt.tcl,\
+	  RSE_NETLIST=$(CHECKS_BAD)/synth_slvt.v tclsh scripts/check_synth_slvt.tcl)
