@@ -175,12 +175,27 @@ check-bad:
 	fi
 
 # Hold-repair cells of the routed netlist. The bad copy carries 1,501 more.
-CHECK_NETLIST = $(CHECK_RESULTS)/6_final.v
+CHECK_FINAL_NETLIST = $(CHECK_RESULTS)/6_final.v
 
 check-hold-cells:
-	$(call run_check,check_hold_cells,python3 scripts/check_hold_cells.py $(CHECK_NETLIST))
+	$(call run_check,check_hold_cells,python3 scripts/check_hold_cells.py $(CHECK_FINAL_NETLIST))
 
 check-hold-cells-bad:
 	$(call expect_fail,check_hold_cells,\
-	  python3 -c 'import sys; text = open(sys.argv[1]).read().rsplit("endmodule", 1); extra = "".join(f"  HB4xp67_ASAP7_75t_L hold{9000000 + index} (.A(plant), .Y(plant_{index}));\n" for index in range(1501)); open(sys.argv[2], "w").write(text[0] + extra + "endmodule" + text[1])' $(CHECK_NETLIST) $(CHECKS_BAD)/hold_cells.v,\
+	  python3 -c 'import sys; text = open(sys.argv[1]).read().rsplit("endmodule", 1); extra = "".join(f"  HB4xp67_ASAP7_75t_L hold{9000000 + index} (.A(plant), .Y(plant_{index}));\n" for index in range(1501)); open(sys.argv[2], "w").write(text[0] + extra + "endmodule" + text[1])' $(CHECK_FINAL_NETLIST) $(CHECKS_BAD)/hold_cells.v,\
 	  python3 scripts/check_hold_cells.py $(CHECKS_BAD)/hold_cells.v)
+
+# No SLVT cell in the synthesized netlist, since synthesis maps to LVT alone
+CHECK_NETLIST = $(CHECK_RESULTS)/1_2_yosys.v
+PROJECT_CHECKS += check-synth-slvt
+PROJECT_CHECKS_BAD += check-synth-slvt-bad
+
+.PHONY: check-synth-slvt check-synth-slvt-bad
+
+check-synth-slvt:
+	$(call run_check,check_synth_slvt,RSE_NETLIST=$(CHECK_NETLIST) tclsh scripts/check_synth_slvt.tcl)
+
+check-synth-slvt-bad:
+	$(call expect_fail,check_synth_slvt,\
+	  RSE_NETLIST=$(CHECK_NETLIST) RSE_PLANT=$(CHECKS_BAD)/synth_slvt.v tclsh scripts/check_synth_slvt.tcl,\
+	  RSE_NETLIST=$(CHECKS_BAD)/synth_slvt.v tclsh scripts/check_synth_slvt.tcl)
