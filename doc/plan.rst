@@ -636,8 +636,11 @@ the core flops (about 6,800, so about 970 each) and chain 7 holds the fabric
 flops alone (about 330). No chain crosses domains, and no chain ends on a
 synchronizer's first stage. Flops are swapped to ``SDFHx*`` cells by an odb
 script before placement, since ``scan_replace`` fails on ASAP7, and stitched by
-location after global placement. ASAP7 scan flops have only QN, so the chains
-invert. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
+location after global placement. Once the clock tree is built, each domain's
+chains are stitched again in the order of a depth-first walk of the tree, leaf
+by leaf, so that most chain neighbours share a leaf buffer and their shift path
+needs no hold buffer (see `Clock tree and hold repair`_). ASAP7 scan flops have
+only QN, so the chains invert. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
 ``test_mode`` at 1, and a load takes about 970 shifts (9.7 us). ``test_mode``
 makes ``core_rst_n`` drive the core's synchronous reset directly, around its
 synchronizer.
@@ -970,6 +973,69 @@ core period (941 ps) with ``set_max_delay`` and carry no hold check. The
 threshold voltage and SLVT is used only on critical paths, at most 32% of
 cells.
 
+
+Clock tree and hold repair
+==========================
+
+The tree is built from ``BUFx12`` cells without the tree builder's dummy
+loads. Each leaf buffer then drives about nine flops within a few microns, and
+is resized to ``BUFx5`` before timing repair. Hold is repaired to zero slack
+after the tree and again at global route. A hold ECO on the routed database
+(``mk/eco.mk``) mends the endpoints that detailed routing moves below 1 ps.
+
+At release 1.0 about two scan links in three crossed leaves, and with a 15 ps
+hold margin the repair placed 6,047 hold buffers, about one for each scan
+link. The tree step now reports its hold endpoints by class. On the released
+placement the classes were as follows (endpoints below 15 ps at FF, before
+repair):
+
+==========================  ===========  =============================
+Class                       Release 1.0  Chains stitched in tree order
+==========================  ===========  =============================
+Scan link across leaves     3,825        323
+Scan link under one leaf    35           212
+Event and AHB input ports   877          876
+Register file inputs        929          920
+Functional paths            1,575        1,508
+==========================  ===========  =============================
+
+Within one leaf the whole clock path is common, so only the leaf's own wire
+and the flop's hold time count, and every such link had at least 10 ps. A link
+between leaves sees the skew and the 5% derates of both branches below their
+divergence. The misses left at zero slack are the event inputs into the gated
+input-buffer entries (about 640, whose tree arrives up to 45 ps after the
+mean), the register files' data and mask inputs, which need 55 ps of hold,
+and paths between gated branches of the input stage.
+
+Release targets
+---------------
+
+Release 1.1 keeps the RTL, the outline and the locked limits of release 1.0 and
+recovers power and area in the tree and the hold repair. Its own targets are
+checked in ``make signoff``, the first four as goals of the sign-off
+configuration and the last by ``check_hold_cells``:
+
+==============================  ==========  ===========
+Figure                          1.0         1.1 target
+==============================  ==========  ===========
+``cell_area_um2``               5,832.7     5,400
+``clock_power_mw``              5.55        4.0
+``power_mw - macro_power_mw``   18.4        16.5
+``setup_slack_ns`` at SS        0.0309      0.020
+Hold-repair cells               6,047       1,500
+==============================  ==========  ===========
+
+A hold buffer (``HB4xp67``) takes 0.102 um2, so the 4,500 buffers that the
+tree-order chains and the zero margin save are worth about 460 um2, which
+brings 5,832.7 um2 under 5,400. The leaf buffers drew 3.4 mW of the 5.55 mW of
+clock power at release 1.0 (2.0 mW internal, 1.35 mW into their loads). A
+``BUFx5`` takes 0.49 units of internal energy a transition against 1.13 for a
+``BUFx12``, with half its input capacitance, and the dummy loads drew 0.21 mW,
+so the tree can save about 1.5 mW. That saving and 0.5 mW of the hold buffers
+take the power outside the register files from 18.4 to about 16.4 mW. The
+setup target keeps two thirds of the released margin, so that the recovery
+does not spend it. The 1,500 hold cells leave room over the roughly 1,200
+that the tree and global-route repairs placed on the released placement.
 
 Verification
 ============

@@ -22,6 +22,14 @@ read_db $input
 set ::clock_tree_built 1
 read_sdc $::env(RSE_ROOT)/flow/rse.sdc
 set_propagated_clock [all_clocks]
+
+# Sign-off read a register-file input 3 ps below this session's hold slack,
+# so the register files' clock pins get 4 ps more hold uncertainty here.
+set macro_clock_pins [get_pins -quiet {*u_macro/wclk *u_macro/rclk}]
+if {[llength $macro_clock_pins] == 0} {
+  error "no register-file clock pins found"
+}
+set_clock_uncertainty -hold 12 $macro_clock_pins
 set ::env(PLATFORM_DIR) $platform
 source $::env(RSE_ROOT)/flow/rse_rc.tcl
 foreach corner {slow fast} {
@@ -86,35 +94,52 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7 -signal M2-M7
 global_route -start_incremental
-repair_design
+# Only the new cells are legalized. A full legalization moved hundreds of
+# cells for a few hundred buffers.
+set placed_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed_before $inst
+  }
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
+foreach inst $placed_before {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $placed_before {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 eco_report "after repair"
 
-# Nets whose pins changed lose their wires and are routed again
+# Every signal net is routed again from its guides. Routing only the
+# changed nets stopped on pins of untouched nets (DRT-1231), and each retry
+# left spacing violations that the router could not clear.
 set pins_after [eco_net_pins]
 set block [ord::get_db_block]
 set changed 0
-set destroyed 0
 dict for {name terms} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-    continue
-  }
-  incr changed
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    incr changed
   }
 }
-puts [format "eco: cells %d to %d, %d nets changed, %d wires destroyed" $cells_before \
-  [llength [$block getInsts]] $changed $destroyed]
+puts [format "eco: cells %d to %d, %d nets changed" $cells_before [llength [$block getInsts]] $changed]
 
 global_route -end_incremental
-estimate_parasitics -global_routing
-eco_report "after global route"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: $destroyed wires destroyed"
 
 # The router can stop with DRT-1231 on a pin of an untouched net next to
 # the new cells. That net loses its wire too and the router starts again.

@@ -19,7 +19,7 @@ CHECK_OPENROAD = RSE_ROOT=$(ROOT) QT_QPA_PLATFORM=offscreen openroad -no_init -n
 # when the check fails there.
 PROJECT_CHECKS := check-m7-reserved check-gds-layers check-slvt-share check-utilization \
                   check-port-clocks check-feed-points check-x-after-reset check-targets check-supply-layers \
-                  check-hold-cells
+                  check-release-targets
 PROJECT_CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS))
 
 .PHONY: check-bad project-checks project-checks-bad $(PROJECT_CHECKS) $(PROJECT_CHECKS_BAD)
@@ -174,16 +174,22 @@ check-bad:
 	  echo "check_floorplan: did not fail on the bad input"; exit 1; \
 	fi
 
-# Hold-repair cells of the routed netlist. The bad copy carries 1,501 more.
+# Hold-repair cells of the routed netlist and power outside the register
+# files. One bad copy carries 1,501 more hold cells, the other 2 mW more.
 CHECK_FINAL_NETLIST = $(CHECK_RESULTS)/6_final.v
+CHECK_REPORT = $(SIGNOFF_OUT)/report.json
+CHECK_RELEASE = python3 scripts/check_release_targets.py
 
-check-hold-cells:
-	$(call run_check,check_hold_cells,python3 scripts/check_hold_cells.py $(CHECK_FINAL_NETLIST))
+check-release-targets:
+	$(call run_check,check_release_targets,$(CHECK_RELEASE) $(CHECK_FINAL_NETLIST) $(CHECK_REPORT))
 
-check-hold-cells-bad:
-	$(call expect_fail,check_hold_cells,\
-	  python3 -c 'import sys; text = open(sys.argv[1]).read().rsplit("endmodule", 1); extra = "".join(f"  HB4xp67_ASAP7_75t_L hold{9000000 + index} (.A(plant), .Y(plant_{index}));\n" for index in range(1501)); open(sys.argv[2], "w").write(text[0] + extra + "endmodule" + text[1])' $(CHECK_FINAL_NETLIST) $(CHECKS_BAD)/hold_cells.v,\
-	  python3 scripts/check_hold_cells.py $(CHECKS_BAD)/hold_cells.v)
+check-release-targets-bad:
+	$(call expect_fail,check_release_targets,\
+	  python3 scripts/plant_bad_copy.py hold_cells $(CHECK_FINAL_NETLIST) $(CHECKS_BAD)/hold_cells.v,\
+	  $(CHECK_RELEASE) $(CHECKS_BAD)/hold_cells.v $(CHECK_REPORT))
+	$(call expect_fail,check_release_targets,\
+	  python3 scripts/plant_bad_copy.py power $(CHECK_REPORT) $(CHECKS_BAD)/power_report.json,\
+	  $(CHECK_RELEASE) $(CHECK_FINAL_NETLIST) $(CHECKS_BAD)/power_report.json)
 
 # No SLVT cell in the synthesized netlist, since synthesis maps to LVT alone
 CHECK_NETLIST = $(CHECK_RESULTS)/1_2_yosys.v

@@ -111,9 +111,9 @@ $(FLOORPLAN_INPUTS): STAGE_SETTINGS = 'dont_use $(DONT_USE)' 'outline $(RSE_OUTL
 $(PLACE_INPUTS): STAGE_FILES = $(FLOW_LIB) $(PLACE_HOOKS)
 $(PLACE_INPUTS): STAGE_SETTINGS = 'dont_use $(DONT_USE)'
 $(CTS_INPUTS): STAGE_FILES = $(FLOW_LIB) $(CTS_HOOKS)
-$(CTS_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
+$(CTS_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'setup_margin $(REPAIR_SETUP_MARGIN)'
 $(GRT_INPUTS): STAGE_FILES = $(ROUTE_HOOKS)
-$(GRT_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
+$(GRT_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'setup_margin $(REPAIR_SETUP_MARGIN)'
 $(ROUTE_INPUTS): STAGE_FILES = $(ECO_HOOKS)
 $(ROUTE_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'eco_hold_margin $(ECO_HOLD_MARGIN)'
 $(FINAL_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
@@ -147,15 +147,20 @@ place: floorplan $(PLACE_ODB)
 check:
 	set -o pipefail; RSE_ODB=$(PLACE_ODB) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# Setup repair after the tree and at global route aims at 20 ps, in place of
+# the 5 ps of rse_setup.mk. With leaf buffers resized and the hold ECO after
+# routing, sign-off's setup slack came only 9 ps above global route's.
+REPAIR_SETUP_MARGIN := 20
+
 $(CTS_ODB): $(CTS_INPUTS) $(PLACE_ODB)
 	$(ORFS) clean_cts
-	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-cts
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" SETUP_SLACK_MARGIN=$(REPAIR_SETUP_MARGIN) do-cts
 
 cts: place $(CTS_ODB)
 
 $(GRT_ODB): $(GRT_INPUTS) $(CTS_ODB)
 	$(ORFS) clean_route
-	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-grt
+	$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" SETUP_SLACK_MARGIN=$(REPAIR_SETUP_MARGIN) do-grt
 
 grt: cts $(GRT_ODB)
 

@@ -82,8 +82,9 @@ what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave has zero wait states and always answers OKAY"
 
-# Release 1.1 targets, derived in the plan (Release targets); the hold-repair
-# cell count has no figure here and is checked by check_hold_cells
+# Release 1.1 targets, derived in the plan (Release targets). The hold-repair
+# cells and the power outside the register files are project checks
+# (check_release_targets), since goals take single figures.
 [[goal]]
 figure = "cell_area_um2"
 max = 5400
@@ -91,10 +92,6 @@ max = 5400
 [[goal]]
 figure = "clock_power_mw"
 max = 4.0
-
-[[goal]]
-figure = "power_mw - macro_power_mw"
-max = 16.5
 
 [[goal]]
 figure = "setup_slack_ns"
