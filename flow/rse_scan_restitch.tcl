@@ -156,53 +156,69 @@ proc restitch_leaf_changes {chain} {
   return $changes
 }
 
-# Present chains, from each scan_in buffer to the scan_out buffer
-set chains {}
-set chain_clocks {}
-set handle [open $::env(RESULTS_DIR)/rse_scan_chains.txt r]
-foreach line [split [string trim [read $handle]] \n] {
-  lassign [split $line " "] port clock length first last
-  set chain {}
-  set inst [$block findInst $first]
-  if {$inst eq "NULL"} {
-    flow_fail "first flop $first of chain $port is not in the database"
-  }
-  while {1} {
-    lappend chain $inst
-    if {[$inst getName] eq $last} {
-      break
-    }
-    set next NULL
-    set net [[$inst findITerm QN] getNet]
-    set visited {}
-    set nets [list $net]
-    while {$next eq "NULL" && [llength $nets] > 0} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$load getMaster] getName]]} {
-          set next $load
-          break
-        }
-        if {[string match BUF* [[$load getMaster] getName]]} {
-          lappend nets [[$load findITerm Y] getNet]
-        }
+# Scan flop or scan_out buffer that a net reaches, through buffers
+proc restitch_next {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$load getMaster] getName]]} {
+        return $load
+      }
+      if {[string match scan_out*_buffer [$load getName]]} {
+        return $load
+      }
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
       }
     }
-    if {$next eq "NULL"} {
-      flow_fail "chain $port breaks after [$inst getName]"
-    }
-    set inst $next
   }
-  if {[llength $chain] != $length} {
-    flow_fail "chain $port has [llength $chain] flops, the list says $length"
+  return NULL
+}
+
+# Clock port behind a clock pin, through buffers, inverters and gates
+proc restitch_clock {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [restitch_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  flow_fail "clock pin of [[$iterm getInst] getName] reaches no port"
+}
+
+# Present chains, traced from each scan_in buffer to its scan_out buffer,
+# since the chain list of the placement stage is rewritten below
+set chains {}
+set chain_clocks {}
+for {set port 0} {[$block findInst "scan_in${port}_buffer"] ne "NULL"} {incr port} {
+  set head [[[$block findInst "scan_in${port}_buffer"] findITerm Y] getNet]
+  set chain {}
+  set inst [restitch_next $head]
+  while {$inst ne "NULL" && [$inst getName] ne "scan_out${port}_buffer"} {
+    lappend chain $inst
+    set inst [restitch_next [[$inst findITerm QN] getNet]]
+  }
+  if {$inst eq "NULL" || [llength $chain] == 0} {
+    flow_fail "chain $port breaks after [llength $chain] flops"
   }
   lappend chains $port $chain
-  dict lappend chain_clocks $clock $port
+  dict lappend chain_clocks [restitch_clock [[lindex $chain 0] findITerm CLK]] $port
+}
+if {$port != 8} {
+  flow_fail "$port scan chains found, 8 expected"
 }
 
 # Tree order of each domain's flops
