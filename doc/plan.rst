@@ -980,8 +980,11 @@ Clock tree and hold repair
 The tree is built from ``BUFx12`` cells without the tree builder's dummy
 loads. Each leaf buffer then drives about nine flops within a few microns, and
 is resized to ``BUFx5`` before timing repair. Hold is repaired to zero slack
-after the tree and again at global route. A hold ECO on the routed database
-(``mk/eco.mk``) mends the endpoints that detailed routing moves below 1 ps.
+after the tree and again at global route, and setup to 20 ps. Detailed
+routing then takes up to 16 ps of hold slack at FF and 28 ps at SS from a few
+hundred endpoints, so a hold ECO on the routed database (``mk/eco.mk``)
+repairs every endpoint below 1 ps (register files below 5 ps), legalizes only
+the new buffers and routes every signal net again from its guides.
 
 At release 1.0 about two scan links in three crossed leaves, and with a 15 ps
 hold margin the repair placed 6,047 hold buffers, about one for each scan

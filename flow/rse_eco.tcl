@@ -6,6 +6,7 @@ set input [expr {[info exists ::env(RSE_ECO_INPUT)] ? $::env(RSE_ECO_INPUT) : "$
 set spef [expr {[info exists ::env(RSE_ECO_SPEF)] ? $::env(RSE_ECO_SPEF) : "$results/6_final.spef"}]
 set output [expr {[info exists ::env(RSE_ECO_OUTPUT)] ? $::env(RSE_ECO_OUTPUT) : "$results/7_eco.odb"}]
 set hold_margin [expr {[info exists ::env(RSE_ECO_HOLD_MARGIN)] ? $::env(RSE_ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(RSE_ECO_SETUP_MARGIN)] ? $::env(RSE_ECO_SETUP_MARGIN) : 22}]
 
 # Libraries
 define_corners slow fast
@@ -80,8 +81,10 @@ puts "before: router markers [eco_router_markers]"
 
 # Nothing to repair
 set hold_worst [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}}]]
-if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $hold_worst >= $hold_margin} {
-  puts [format "eco: nothing to repair, hold WNS %.1f ps against a margin of %s ps" $hold_worst $hold_margin]
+set setup_worst [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}}]]
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $hold_worst >= $hold_margin \
+    && $setup_worst >= $setup_margin} {
+  puts [format "eco: nothing to repair, hold WNS %.1f ps, setup WNS %.1f ps" $hold_worst $setup_worst]
   write_db $output
   exit
 }
@@ -94,23 +97,36 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7 -signal M2-M7
 global_route -start_incremental
-# Only the new cells are legalized. A full legalization moved hundreds of
-# cells for a few hundred buffers.
+# Only new and resized cells are legalized. A full legalization moved
+# hundreds of cells for a few hundred buffers.
 set placed_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed_before $inst
+    lappend placed_before [list $inst [[$inst getMaster] getName]]
   }
 }
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
+
+# Setup by sizing alone, ahead of hold. Detailed routing took up to 15 ps
+# from paths between gated branches that the global-route estimate had
+# above 20 ps.
+if {$setup_worst < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_size_down -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
-foreach inst $placed_before {
-  $inst setPlacementStatus LOCKED
+set locked {}
+foreach entry $placed_before {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $placed_before {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

@@ -12,13 +12,14 @@ eco:
 	set -o pipefail; RSE_DONT_USE="$(HOLD_DONT_USE)" RSE_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(OPENROAD_RUN) flow/rse_eco.tcl 2>&1 | tee $(RESULTS)/7_eco.log
 
-# Hold ECO as a flow stage
+# Timing ECO as a flow stage
 # The tree and global-route repairs aim at zero hold slack, and this stage
-# mends what detailed routing moved below 1 ps, on the routed and filled
-# database, before the final report. The picoseconds cover the difference
-# between this extraction and sign-off's. Without a miss the database
-# passes unchanged.
+# mends what detailed routing moved below 1 ps of hold or 22 ps of setup, on
+# the routed and filled database, before the final report. The margins
+# cover the difference between this extraction and sign-off's. Without a
+# miss the database passes unchanged.
 ECO_HOLD_MARGIN ?= 1
+ECO_SETUP_MARGIN ?= 22
 ECO_INPUT = $(RESULTS)/5_3_fillcell.odb
 ECO_SPEF = $(RESULTS)/5_3_fillcell.spef
 ECO_OUTPUT = $(RESULTS)/5_4_eco.odb
@@ -29,6 +30,7 @@ define route_eco
 	  $(OPENROAD_RUN) flow/rse_extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
 	set -o pipefail; RSE_DONT_USE="$(HOLD_DONT_USE)" RSE_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  RSE_ECO_INPUT=$(ECO_INPUT) RSE_ECO_SPEF=$(ECO_SPEF) RSE_ECO_OUTPUT=$(ECO_OUTPUT) \
-	  RSE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD_RUN) flow/rse_eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	  RSE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RSE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(OPENROAD_RUN) flow/rse_eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 	cp $(ECO_OUTPUT) $(ROUTE_ODB)
 endef

@@ -115,7 +115,7 @@ $(CTS_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'setup_margin $(REPA
 $(GRT_INPUTS): STAGE_FILES = $(ROUTE_HOOKS)
 $(GRT_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'setup_margin $(REPAIR_SETUP_MARGIN)'
 $(ROUTE_INPUTS): STAGE_FILES = $(ECO_HOOKS)
-$(ROUTE_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'eco_hold_margin $(ECO_HOLD_MARGIN)'
+$(ROUTE_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)' 'eco_hold_margin $(ECO_HOLD_MARGIN)' 'eco_setup_margin $(ECO_SETUP_MARGIN)'
 $(FINAL_INPUTS): STAGE_SETTINGS = 'dont_use $(HOLD_DONT_USE)'
 
 # Synthesis

@@ -118,3 +118,45 @@ since they had been added to the leaves that the tree builder found light.
 Resizing the finished tree's leaves kept its balance: ``BUFx5`` (g1) cost no
 setup and 3 ps of skew, while ``BUFx4`` (g2) saved another 0.27 mW but lost
 32 ps of setup at global route. The flow now runs g1.
+
+Routed: signoff-d0
+------------------
+
+``make signoff THREADS=8`` on commit dc24305 (g1 with the hold ECO after
+detailed routing) repeated g1 exactly up to global route and routed with 0
+violations. After routing, 306 endpoints had dropped below zero hold slack,
+down to -16.2 ps at FF and -28.0 ps at SS, mostly the event inputs into the
+input-buffer entries, ``h1`` to ``head`` in the egress stage and the register
+files' mask and data inputs::
+
+    before: slow setup WNS 6.9 ps TNS 0.0 ps, hold WNS -28.0 ps TNS -226.8 ps
+    before: fast setup WNS 230.1 ps TNS 0.0 ps, hold WNS -16.2 ps TNS -890.9 ps
+
+The ECO placed 225 hold buffers and routed only the nets that had changed.
+The router stopped twice on pins of untouched nets (DRT-1231 on scan-enable
+pins) and, after each retry, kept 374 violations to the end, most of them
+spacing against the M1 rails, a median of 14 um from any new or moved cell.
+The ECO now routes every signal net again from its guides. On the same
+database that took 28 minutes on seven threads and ended with 0 violations.
+
+Sign-off on signoff-d0 (with the 374 router violations, which neither its
+``routing`` check nor the sampled DRC windows caught) measured:
+
+==================================  ===========  ===========
+Figure                              signoff-c2   signoff-d0
+==================================  ===========  ===========
+``cell_area_um2``                   5,832.7      5,214.6
+``clock_power_mw``                  5.55         3.77
+Power outside the register files    18.4 mW      16.3 mW
+Hold-repair cells                   6,048        1,427
+``setup_slack_ns`` at SS            +0.0309      +0.0079
+``hold_slack_ns``                   +0.0093      -0.0022
+``clock_slew_ps`` at TT             39.9         57.0
+==================================  ===========  ===========
+
+The hold miss was one register-file data input, 3 ps below the ECO's own
+figure, so the ECO gives the register files' clock pins 4 ps more hold
+uncertainty. The setup miss was the tag compare from ``u_eg_stage.head_tag``
+into ``u_merge.sel_event``, whose launch clock arrived 63 ps after its
+capture clock (0.317 against 0.254 ns at SS). Its cause in the tree was not
+analysed. Setup repair after the tree and at global route now aims at 20 ps.
