@@ -79,11 +79,43 @@ report_check_types -max_slew -violators -digits 1
 report_checks -path_delay min -digits 1 -corner fast
 puts "before: router markers [eco_router_markers]"
 
+# Resized leaf buffers far from their flops
+# The tree step resizes every buffer that drives only flops to BUFx5, the
+# last level of each gated branch included, whose buffer can stand 30 um
+# from its flops. Routed, such a net gave its clock pins 121 ps of slew at
+# TT against 60 allowed, so a BUFx5 with a flop more than 20 um away goes
+# back to BUFx12.
+set far_leaves {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne "BUFx5_ASAP7_75t_L"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach > [flow_to_dbu 20.0]} {
+    lappend far_leaves $driver
+  }
+}
+puts "eco: [llength $far_leaves] BUFx5 leaf buffers with a flop more than 20 um away"
+
 # Nothing to repair
 set hold_worst [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}}]]
 set setup_worst [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}}]]
 if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $hold_worst >= $hold_margin \
-    && $setup_worst >= $setup_margin} {
+    && $setup_worst >= $setup_margin && [llength $far_leaves] == 0} {
   puts [format "eco: nothing to repair, hold WNS %.1f ps, setup WNS %.1f ps" $hold_worst $setup_worst]
   write_db $output
   exit
@@ -104,6 +136,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed_before [list $inst [[$inst getMaster] getName]]
   }
+}
+set strong_leaf [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach driver $far_leaves {
+  $driver swapMaster $strong_leaf
 }
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design

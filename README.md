@@ -144,16 +144,26 @@ The test command, which CI runs:
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 `mutants`, `coverage`), synthesis and the flow through placement with its
 stage gates, the early sign-off run on the placed database, the floorplan
-check and that check on a copy with one macro turned the wrong way, and the
-supply-layer check on the placed database and on a copy with M2 rails drawn.
-It takes about 10 minutes on 8 threads.
+check and that check on a copy with one macro turned the wrong way, the
+supply-layer check on the placed database and on a copy with M2 rails drawn,
+and a kept-build step: every checked-out file is touched, `make place` runs
+again and must rebuild nothing, and the synthesized netlist must hold no
+SLVT cell (that check also runs on a planted copy). It takes about 10 minutes
+on 8 threads.
+
+Each stage rebuilds when the content of its inputs changes (the sha256 stamps
+under `build/flow/stamps/`), not their dates, and only the synthesis stage
+can synthesize. A fresh checkout over a kept build folder therefore rebuilds
+nothing.
 
 Other targets: `make sim` (the bench), `make sim-depths` (the workload at
 WINDOW_DEPTH 6 and 12), `make model` (Murphi, outside CI), `make kit`,
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` (to GDS),
 `make scan-shift` (shifts through every chain of the routed netlist),
-`make eco` (repair of slew, capacitance and hold on the routed database,
-then routing of the touched nets; runs/eco-1.rst),
+`make eco` (the timing ECO on a copy of the final database, as in
+runs/eco-1.rst; the same script runs as a stage after detailed routing),
+`make clock-power-report` (the clock tree's power by part from sign-off's
+power table),
 `make project-checks` and `make project-checks-bad` (the project's own
 checks, and each of them on a broken copy), and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run signoff/rse.toml` and then
