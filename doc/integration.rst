@@ -10,8 +10,12 @@ themselves are specified in the Goshenite-RSE interface specification, and
 the design in the Goshenite-RSE block specification.
 
 The figures on this page come from the routed database of run signoff-c2
-and from sign-off's power and IR run on it, except where a run is named. Every figure that depends on the register files
-rests on their typical-only views and is an estimate.
+(release 1.0) and from sign-off's power and IR run on it, except where a
+run is named. The recovery runs after it change the clock tree and the hold
+buffers but not the outline, the pins or the grid, and their power, slack
+and insertion figures are in runs/signoff-d1.rst; this page has not been
+redone from them. Every figure that depends on the register files rests on
+their typical-only views and is an estimate.
 
 
 Hand-off views

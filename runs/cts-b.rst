@@ -160,3 +160,22 @@ uncertainty. The setup miss was the tag compare from ``u_eg_stage.head_tag``
 into ``u_merge.sel_event``, whose launch clock arrived 63 ps after its
 capture clock (0.317 against 0.254 ns at SS). Its cause in the tree was not
 analysed. Setup repair after the tree and at global route now aims at 20 ps.
+
+Second routed run
+-----------------
+
+The next run (commit 524501b, then the ECO of 37361ed) repaired setup to
+20 ps after the tree and at global route, and gave the register files' clock
+pins 4 ps more hold uncertainty in the ECO. The flow's own figures did not
+follow the margin: +8.2 ps after the tree and -8.3 ps at global route, on
+``eg_evt_ready``, against +6.4 and -0.8 ps at 5 ps. The routed database read
++32.4 ps, so the ECO's setup repair had nothing to do, and it placed about
+300 hold buffers for 352 endpoints. The final report gave +22.1 ps of setup
+at SS and +0.2 ps of hold at FF, and 1,533 hold-repair cells. Sign-off's
+``clocks`` check then failed: 9 clock pins behind one leaf reached 121.5 ps
+of slew at TT against 60. That net's ``BUFx5`` stood 30 um from its eight
+flops, since the tree builder had placed it as the last level of a gated
+branch and the tree step moves only buffers more than 40 um away. The ECO now
+returns such buffers to ``BUFx12`` when a flop lies more than 20 um away (98
+on this database), and the record run (signoff-d1) repeated this run's ECO
+with that change on the same routed database.

@@ -155,3 +155,19 @@ cells without macros, taps or fill.
      - 0
      - 0
      - 5,833
+   * - `cts-b <cts-b.rst>`_
+     - tree and global route from the released placement: scan chains in tree order, hold margin, leaf buffers (13 attempts); first routed run signoff-d0
+     - +6.4 at the tree, -0.8 at global route (flow's constraints); +7.9 signoff-d0
+     - 0
+     - -2.2 (FF, signoff-d0)
+     - 0
+     - 0 judged; 374 router violations left by the ECO (signoff-d0)
+     - 5,215 (signoff-d0)
+   * - `signoff-d1 <signoff-d1.rst>`_
+     - recovery flow to sign-off (SIGNOFF FAIL: hold, clock slew, setup goal, record)
+     - +18.6
+     - 0
+     - -0.15 (FF)
+     - 0
+     - 0
+     - 5,241

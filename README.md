@@ -51,9 +51,13 @@ register file rests on the macros' typical-only views and is an estimate.
 
 ## Status
 
-Closed. The block signs off from a clean checkout at every target of the
-specification (signoff-c2), with the power grid on M1 rails alone (M2 rails
-dropped, runs/pdn-3.rst). The testbench covers a reset pulse at every phase
+Release 1.0 (commit 439e0d0) signs off from a clean checkout at every target
+of the specification (signoff-c2), with the power grid on M1 rails alone (M2
+rails dropped, runs/pdn-3.rst). The flow on this branch is the release 1.1
+recovery of clock power, area and hold buffers (see Release 1.1 below), and
+it does not sign off yet: its last run (signoff-d1) misses hold by 0.15 ps
+and the clock slew limit on nine pins. The figures in the table above are
+release 1.0's. The testbench covers a reset pulse at every phase
 of both crossing transfers (review finding R18), and the hand-off views carry
 supplies, area and insertion delay and are each checked on the written file.
 
@@ -77,7 +81,10 @@ Open:
 - signoff-c2 compared against a record whose netlist had been synthesized
   under the wrong list of excluded cells (runs/signoff-c2.rst). Its figures
   lay within the record's 2%, and the record was renewed from signoff-c2,
-  but no clean run has yet compared against the renewed record.
+  but no clean run has yet compared against the renewed record. The cause,
+  a flow stage that could synthesize again under its own cell list, is
+  fixed: stages rebuild from their inputs' content and only synthesis
+  synthesizes, which CI shows on a kept build folder.
 
 RTL freeze: the RTL is frozen at the commit that declares it here. The
 outline is fixed at a die of 180.63 x 120.42 um (21,751 um2, 1.5:1), with a
@@ -120,6 +127,45 @@ typical-only views (setup through a macro, power, IR drop) is an estimate.
 The `shift` SDC files assume the kit's clock-gate views without the `when`
 condition on their falling arc, as sign-off reads them (doc/integration.rst,
 Constraints).
+
+## Release 1.1 (in closure)
+
+Release 1.1 keeps the RTL (frozen at 4f59c09), the outline and the locked
+limits, and recovers power and area in the clock tree and the hold repair.
+Its own targets and their derivation are in doc/plan.rst (Release targets).
+The changes, with the attempts that led to them, are in runs/cts-b.rst:
+
+- The scan chains are stitched again in clock-tree order after the tree, so
+  that chain neighbours share a leaf buffer (leaf changes per core chain
+  from about 650 to about 100).
+- The tree builder's dummy loads are off, and leaf buffers are resized to
+  `BUFx5` after the tree.
+- Hold is repaired to zero slack after the tree and at global route. A
+  timing ECO after detailed routing repairs hold below 1 ps (5 ps on the
+  register files) and setup below 22 ps, returns far leaf buffers to
+  `BUFx12` and routes every signal net again.
+- The hand-off GDS carries zero dates and the SPEF a fixed date line
+  (`scripts/clear_view_stamps.py`), so that a rebuild of one commit gives the
+  same checksums. This has not yet been compared between two runs.
+
+Run signoff-d1 (runs/signoff-d1.rst, commit d87b429) measured:
+
+| Figure | 1.0 (signoff-c2) | signoff-d1 | 1.1 target |
+|---|---|---|---|
+| Cell area | 5,832.7 um2 | 5,241.3 um2 | 5,400 |
+| Clock power, TT workload (estimate) | 5.55 mW | 3.86 mW | 4.0 |
+| Power outside the register files (estimate) | 18.4 mW | 16.4 mW | 16.5 |
+| Hold-repair cells | 6,048 | 1,527 | 1,500 |
+| Setup slack at SS | +30.9 ps | +18.6 ps | +20 |
+| Hold slack at FF | +9.3 ps | -0.15 ps (one endpoint) | 0 |
+| Clock slew at TT | 39.9 ps | 116.2 ps (nine pins) | 60 |
+
+Its verdict was SIGNOFF FAIL (slack, clocks, goals, and record, which was
+not renewed). Open before release: the last level of a gated branch must be
+moved to its flops in the tree step, the ECO's own routing moves hold by
+about 1 ps, and the setup and hold-cell targets are missed by 1.4 ps and 27
+cells. No clean-checkout run and no release run of the 1.1 flow have been
+made.
 
 ## Layout
 
