@@ -978,13 +978,37 @@ Clock tree and hold repair
 ==========================
 
 The tree is built from ``BUFx12`` cells without the tree builder's dummy
-loads. Each leaf buffer then drives about nine flops within a few microns, and
-is resized to ``BUFx5`` before timing repair. Hold is repaired to zero slack
+loads. A leaf buffer whose flops' centre lies more than 12 um away is moved
+there, so that the long wire carries one buffer input: a last level left 30 um
+from its eight flops gave 116 ps of clock slew at TT once routed (signoff-d1).
+Each leaf buffer then drives about nine flops within a few microns, and is
+resized to ``BUFx5`` before timing repair. Hold is repaired to zero slack
 after the tree and again at global route, and setup to 20 ps. Detailed
 routing then takes up to 16 ps of hold slack at FF and 28 ps at SS from a few
-hundred endpoints, so a hold ECO on the routed database (``mk/eco.mk``)
-repairs every endpoint below 1 ps (register files below 5 ps), legalizes only
-the new buffers and routes every signal net again from its guides.
+hundred endpoints, so a timing ECO on the routed database (``mk/eco.mk``)
+repairs every endpoint below 2 ps of hold (register files below 6 ps) and
+below 35 ps of setup by sizing alone, legalizes only the new and resized
+cells and routes every signal net again from its guides. That routing itself
+moved one hold endpoint by 1.2 ps and the tag compare into
+``u_merge.sel_event``, whose nets fan out to 57 loads, by 14 ps (signoff-d1),
+which the two margins cover.
+
+Each register file takes its clock from a ``BUFx12`` of its own beside its
+clock pins. The register files hold a write for 55 ps with the derate, and a
+flop's clock to output is about 35 ps at FF, so the buffer hangs on the
+ungated tree net that brings the clock pins closest to 70 ps ahead of the
+mean register arrival at SS (about 40 ps at FF). The first choice assumes
+30 ps for the buffer and its input wire. They took 55 to 65 ps, so up to
+release 1.1's first routed runs the pins came only about 16 ps ahead at FF,
+and the register files' inputs were the largest class of hold misses at the
+tree (272 endpoints below zero, 1,147 below 20 ps). The tree step now hooks
+each buffer again on the delay measured from the tree net's driver, in three
+rounds, and moves it only for a gain of at least 5 ps, since each net's own
+wire changes the delay. The tree nets' arrivals are discrete, so the pins land
+47 to 74 ps ahead at SS, and the register-file misses at the tree fell to
+none below zero (239 below 20 ps). The price is setup into the register
+files, which had 100 ps at SS, and hold from their read data, which had
+150 ps at FF.
 
 At release 1.0 about two scan links in three crossed leaves, and with a 15 ps
 hold margin the repair placed 6,047 hold buffers, about one for each scan
@@ -1016,7 +1040,7 @@ Release targets
 Release 1.1 keeps the RTL, the outline and the locked limits of release 1.0 and
 recovers power and area in the tree and the hold repair. Its own targets are
 checked in ``make signoff``, the first four as goals of the sign-off
-configuration and the last by ``check_hold_cells``:
+configuration and the last by ``check_release_targets``:
 
 ==============================  ==========  ===========
 Figure                          1.0         1.1 target

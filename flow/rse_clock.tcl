@@ -78,9 +78,14 @@ proc register_arrival {clock} {
 # The register files hold a write for 50 ps (55 ps with the derate), while a
 # flop's clock to output is about 35 ps at FF. Each macro therefore gets a
 # clock buffer of its own beside its clock pins, fed from the ungated tree
-# net within reach whose arrival comes closest to 70 ps ahead of the mean
-# register arrival, less the buffer's own delay. Each macro clock pin loads
-# 25 fF, so the buffer is strong and keeps that load off the tree.
+# net within reach that brings its clock pins closest to 70 ps ahead of the
+# mean register arrival at SS. Each macro clock pin loads 25 fF, so the
+# buffer is strong and keeps that load off the tree.
+# The first choice assumes 30 ps for the buffer and its input wire. Placed,
+# buffer and wire took about 55 to 65 ps, so the pins came only about 16 ps
+# ahead at FF and the register files' inputs needed hold buffers. The
+# buffers are therefore hooked again on the measured delay from the tree
+# net's driver, in three more rounds.
 set macro_lead 70.0
 set buffer_delay 30.0
 set reach [flow_to_dbu 60.0]
@@ -88,13 +93,69 @@ set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Ungated tree nets of a clock with the place and late arrival of each
+# driver, without the macro buffers' own nets
+proc macro_candidates {clock} {
+  set nets {}
+  foreach candidate [ungated_tree_nets $clock] {
+    lassign $candidate net driver x y
+    if {[string match clkbuf_macro_* [$driver getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+    lappend nets [list $net $x $y $arrival]
+  }
+  if {[llength $nets] == 0} {
+    flow_fail "no ungated tree net of $clock"
+  }
+  return $nets
+}
+
+# The candidate within reach whose arrival is nearest the target, or the
+# nearest candidate when none is within reach
+proc macro_choice {candidates pin_x pin_y target reach} {
+  set best ""
+  set best_error 1e18
+  set nearest ""
+  set nearest_distance 1e18
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return [expr {$best eq "" ? $nearest : $best}]
+}
+
+# Latest arrival at a macro's clock pins
+proc macro_pin_arrival {pins} {
+  set arrival 0.0
+  foreach pin $pins {
+    set iterm [lindex $pin 0]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [expr {max($arrival, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return $arrival
+}
+
 set macro_pins {}
 foreach pin $::clock_macro_pins {
   lassign $pin iterm net_name
   dict lappend macro_pins [[$iterm getInst] getName] $pin
 }
 set candidates {}
-set targets {}
+set means {}
+set macro_buffers {}
 dict for {macro pins} $macro_pins {
   set net_names [lsort -unique [lmap pin $pins {lindex $pin 1}]]
   if {[llength $net_names] != 1} {
@@ -105,18 +166,10 @@ dict for {macro pins} $macro_pins {
     flow_fail "clock net [lindex $net_names 0] of $macro has no clock port"
   }
   if {![dict exists $candidates $clock]} {
-    set nets {}
-    foreach candidate [ungated_tree_nets $clock] {
-      lassign $candidate net driver x y
-      set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
-      lappend nets [list $net $x $y $arrival]
-    }
-    if {[llength $nets] == 0} {
-      flow_fail "no ungated tree net of $clock"
-    }
-    dict set candidates $clock $nets
-    dict set targets $clock [expr {[register_arrival $clock] - $macro_lead - $buffer_delay}]
-    puts [format "clock: %s tree net target %.1f ps at SS, %d tree nets" $clock [dict get $targets $clock] [llength $nets]]
+    dict set candidates $clock [macro_candidates $clock]
+    dict set means $clock [register_arrival $clock]
+    puts [format "clock: %s mean register arrival %.1f ps at SS, %d tree nets" $clock [dict get $means $clock] \
+      [llength [dict get $candidates $clock]]]
   }
 
   # Pins' centre
@@ -128,30 +181,8 @@ dict for {macro pins} $macro_pins {
     set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
   }
 
-  set best ""
-  set best_error 1e18
-  set nearest ""
-  set nearest_distance 1e18
-  foreach candidate [dict get $candidates $clock] {
-    lassign $candidate net x y arrival
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $candidate
-      set nearest_distance $distance
-    }
-    if {$distance > $reach} {
-      continue
-    }
-    set error [expr {abs($arrival - [dict get $targets $clock])}]
-    if {$error < $best_error} {
-      set best $candidate
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    set best $nearest
-  }
-  lassign $best net x y arrival
+  set target [expr {[dict get $means $clock] - $macro_lead - $buffer_delay}]
+  lassign [macro_choice [dict get $candidates $clock] $pin_x $pin_y $target $reach] net x y arrival
 
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_[incr ::clock_macro_count]"]
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
@@ -163,16 +194,64 @@ dict for {macro pins} $macro_pins {
   foreach pin $pins {
     [lindex $pin 0] connect $macro_net
   }
+  lappend macro_buffers [list $macro $buffer $clock $pins $pin_x $pin_y]
   puts [format "clock: %s on %s through %s, %.1f ps at SS, %.1f um away" $macro [$net getName] \
     [$buffer getName] $arrival [flow_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set moves 0
+  foreach clock [dict keys $candidates] {
+    dict set candidates $clock [macro_candidates $clock]
+    dict set means $clock [register_arrival $clock]
+  }
+  foreach entry $macro_buffers {
+    lassign $entry macro buffer clock pins pin_x pin_y
+    set input [[$buffer findITerm A] getNet]
+    set input_arrival ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input_arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    if {$input_arrival eq ""} {
+      flow_fail "clock net [$input getName] of [$buffer getName] has no driver"
+    }
+    set delay [expr {[macro_pin_arrival $pins] - $input_arrival}]
+    set target [expr {[dict get $means $clock] - $macro_lead - $delay}]
+    lassign [macro_choice [dict get $candidates $clock] $pin_x $pin_y $target $reach] net x y arrival
+    # A new net's own wire changes the delay, so a move has to promise at
+    # least 5 ps, or the buffers swing between two nets from round to round.
+    if {$net eq $input || abs($arrival - $target) > abs($input_arrival - $target) - 5.0} {
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    incr moves
+    puts [format "clock: round %d, %s from %s to %s, %.1f ps at SS for %.1f ps of wire and buffer, %.1f um away" \
+      $round $macro [$input getName] [$net getName] $arrival $delay [flow_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+  }
+  puts "clock: round $round, $moves macro buffers hooked again"
+}
+estimate_parasitics -placement
+foreach clock [dict keys $candidates] {
+  dict set means $clock [register_arrival $clock]
+}
+foreach entry $macro_buffers {
+  lassign $entry macro buffer clock pins
+  puts [format "clock: %s clock pins %.1f ps ahead of the mean register arrival at SS" $macro \
+    [expr {[dict get $means $clock] - [macro_pin_arrival $pins]}]]
 }
 
 # Leaf buffers beside their flops
 # Behind a clock gate the tree builder can leave a leaf buffer at its
 # branch point, up to 80 um from the flops it drives, whose clock pins then
 # see 70 ps of slew at TT against 60 allowed. Such a buffer is moved to the
-# centre of its flops, so that the long wire carries one buffer input.
-set leaf_reach [flow_to_dbu 40.0]
+# centre of its flops, so that the long wire carries one buffer input. A
+# last level 30 um from its eight flops, left in place at a limit of 40 um,
+# gave 116 ps at TT once routed, so the limit is 12 um.
+set leaf_reach [flow_to_dbu 12.0]
 
 # The tree builder's dummy loads (clkload*) have no output net and stay
 # beside their buffer

@@ -174,22 +174,18 @@ check-bad:
 	  echo "check_floorplan: did not fail on the bad input"; exit 1; \
 	fi
 
-# Hold-repair cells of the routed netlist and power outside the register
-# files. One bad copy carries 1,501 more hold cells, the other 2 mW more.
+# Hold-repair cells of the routed netlist. The bad copy carries 1,501 more.
+# The power outside the register files is a goal of the sign-off command.
 CHECK_FINAL_NETLIST = $(CHECK_RESULTS)/6_final.v
-CHECK_REPORT = $(SIGNOFF_OUT)/report.json
 CHECK_RELEASE = python3 scripts/check_release_targets.py
 
 check-release-targets:
-	$(call run_check,check_release_targets,$(CHECK_RELEASE) $(CHECK_FINAL_NETLIST) $(CHECK_REPORT))
+	$(call run_check,check_release_targets,$(CHECK_RELEASE) $(CHECK_FINAL_NETLIST))
 
 check-release-targets-bad:
 	$(call expect_fail,check_release_targets,\
 	  python3 scripts/plant_bad_copy.py hold_cells $(CHECK_FINAL_NETLIST) $(CHECKS_BAD)/hold_cells.v,\
-	  $(CHECK_RELEASE) $(CHECKS_BAD)/hold_cells.v $(CHECK_REPORT))
-	$(call expect_fail,check_release_targets,\
-	  python3 scripts/plant_bad_copy.py power $(CHECK_REPORT) $(CHECKS_BAD)/power_report.json,\
-	  $(CHECK_RELEASE) $(CHECK_FINAL_NETLIST) $(CHECKS_BAD)/power_report.json)
+	  $(CHECK_RELEASE) $(CHECKS_BAD)/hold_cells.v)
 
 # No SLVT cell in the synthesized netlist, since synthesis maps to LVT alone
 CHECK_NETLIST = $(CHECK_RESULTS)/1_2_yosys.v

@@ -14,12 +14,14 @@ eco:
 
 # Timing ECO as a flow stage
 # The tree and global-route repairs aim at zero hold slack, and this stage
-# mends what detailed routing moved below 1 ps of hold or 22 ps of setup, on
-# the routed and filled database, before the final report. The margins
-# cover the difference between this extraction and sign-off's. Without a
-# miss the database passes unchanged.
-ECO_HOLD_MARGIN ?= 1
-ECO_SETUP_MARGIN ?= 22
+# mends what detailed routing moved below 2 ps of hold or 35 ps of setup, on
+# the routed and filled database, before the final report. The stage routes
+# every signal net again, and that routing itself moved one hold endpoint by
+# 1.2 ps and the tag compare into u_merge.sel_event, whose nets fan out to
+# 57 loads, by 14 ps (signoff-d1), so the margins cover it. Without a miss
+# the database passes unchanged.
+ECO_HOLD_MARGIN ?= 2
+ECO_SETUP_MARGIN ?= 35
 ECO_INPUT = $(RESULTS)/5_3_fillcell.odb
 ECO_SPEF = $(RESULTS)/5_3_fillcell.spef
 ECO_OUTPUT = $(RESULTS)/5_4_eco.odb

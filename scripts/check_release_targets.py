@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-"""Release targets that the sign-off command has no goal for."""
+"""Release target that the sign-off command has no figure for: the hold-repair cells."""
 
 import collections
-import json
 import re
 import sys
 
 CHECK = "check_release_targets"
 HOLD_CELL_LIMIT = 1500
-OUTSIDE_LIMIT_MW = 16.5
 
 # Repair names its hold buffers holdN, and HB cells serve nothing else here
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\S+)\s*\(")
@@ -43,24 +41,12 @@ def hold_cells(path):
     return [f"{total} hold-repair cells, above {HOLD_CELL_LIMIT}"] if total > HOLD_CELL_LIMIT else []
 
 
-def power_outside(path):
-    with open(path) as handle:
-        figures = json.load(handle)["figures"]
-    total = float(figures["power_mw"])
-    macros = float(figures["macro_power_mw"])
-    outside = total - macros
-    print(f"{CHECK}: power {total:.2f} mW, register files {macros:.2f} mW, "
-          f"outside them {outside:.2f} mW, at most {OUTSIDE_LIMIT_MW}")
-    return [f"{outside:.2f} mW outside the register files, above {OUTSIDE_LIMIT_MW}"] \
-        if outside > OUTSIDE_LIMIT_MW else []
-
-
 def main():
-    if len(sys.argv) != 3:
-        verdict(["usage: check_release_targets.py NETLIST REPORT_JSON"])
+    if len(sys.argv) != 2:
+        verdict(["usage: check_release_targets.py NETLIST"])
     try:
-        failures = hold_cells(sys.argv[1]) + power_outside(sys.argv[2])
-    except (OSError, ValueError, KeyError, TypeError) as error:
+        failures = hold_cells(sys.argv[1])
+    except (OSError, ValueError) as error:
         verdict([f"cannot check: {error!r}"])
     verdict(failures)
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Broken copies of the routed netlist or sign-off's report for check_release_targets."""
+"""Broken copy of the routed netlist for check_release_targets."""
 
-import json
 import sys
 
 
@@ -13,12 +12,5 @@ def hold_cells(source, target):
     print(f"check_release_targets: planted 1501 hold cells in {target}")
 
 
-def power(source, target):
-    report = json.load(open(source))
-    report["figures"]["power_mw"] += 2.0
-    json.dump(report, open(target, "w"))
-    print(f"check_release_targets: planted 2 mW more power in {target}")
-
-
 if __name__ == "__main__":
-    {"hold_cells": hold_cells, "power": power}[sys.argv[1]](*sys.argv[2:])
+    {"hold_cells": hold_cells}[sys.argv[1]](*sys.argv[2:])

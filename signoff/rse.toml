@@ -83,8 +83,8 @@ names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave has zero wait states and always answers OKAY"
 
 # Release 1.1 targets, derived in the plan (Release targets). The hold-repair
-# cells and the power outside the register files are project checks
-# (check_release_targets), since goals take single figures.
+# cells, which the command does not count, are a project check
+# (check_release_targets).
 [[goal]]
 figure = "cell_area_um2"
 max = 5400
@@ -96,3 +96,8 @@ max = 4.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.5
