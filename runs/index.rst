@@ -171,3 +171,11 @@ cells without macros, taps or fill.
      - 0
      - 0
      - 5,241
+   * - `signoff-e1 <signoff-e1.rst>`_
+     - recovery flow to sign-off with the register-file clocks hooked on measured delay (SIGNOFF FAIL on the 1.0 record only; renewed the record)
+     - +53.1
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 5,217

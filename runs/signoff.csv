@@ -1,16 +1,17 @@
 name,figure,value
 rse,bench_events_per_kcycle,1000
 rse,bench_latency_cycles,9
-rse,cell_area_um2,5832.7
+rse,cell_area_um2,5217.13
 rse,core_area_um2,20720.4
 rse,die_area_um2,21751.5
 rse,excepted_endpoints,872
 rse,exceptions,15
-rse,hold_slack_ns,0.009276
+rse,hold_slack_ns,0.001106
+rse,logic_power_mw,16.3734
 rse,max_delays_ns,0.941
 rse,period_ns,0.941
-rse,power_mw,191.224
-rse,setup_slack_ns,0.030927
+rse,power_mw,189.241
+rse,setup_slack_ns,0.053091
 rse,synth_cells,29765
 rse,timed_endpoints,34559
-rse,wire_length_um,238727
+rse,wire_length_um,247672
