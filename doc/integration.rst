@@ -9,13 +9,12 @@ give what the top needs to place, clock, power and time the block. The ports
 themselves are specified in the Goshenite-RSE interface specification, and
 the design in the Goshenite-RSE block specification.
 
-The figures on this page come from the routed database of run signoff-c2
-(release 1.0) and from sign-off's power and IR run on it, except where a
-run is named. The recovery runs after it change the clock tree and the hold
-buffers but not the outline, the pins or the grid, and their power, slack
-and insertion figures are in runs/signoff-d1.rst; this page has not been
-redone from them. Every figure that depends on the register files rests on
-their typical-only views and is an estimate.
+The figures on this page come from the routed database of run signoff-e2
+(release 1.1) and from sign-off's power and IR run on it, except where a
+run is named. Release 1.1 changes the clock tree and the hold buffers of
+release 1.0 (signoff-c2) but not the outline, the pins or the grid. Every
+figure that depends on the register files rests on their typical-only views
+and is an estimate.
 
 
 Hand-off views
@@ -71,16 +70,16 @@ placement, so it is not part of CI. ``make signoff`` runs it after ``make
 handoff``, as the last of its own checks, on every full build from a clean
 checkout.
 
-On signoff-c2 the timing check gave the same slacks as sign-off to the
+On signoff-e2 the timing check gave the same slacks as sign-off to the
 tenth of a picosecond:
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ps)   Hold (ps)
 =====  ======  ===========  ==========
-func   SS      +30.9        +26.1
-func   FF      +245.6       +9.3
-shift  SS      +701.7       +26.1
-shift  FF      +812.3       +9.3
+func   SS      +53.1        +15.3
+func   FF      +248.1       +1.1
+shift  SS      +701.5       +15.3
+shift  FF      +811.6       +1.1
 =====  ======  ===========  ==========
 
 
@@ -136,12 +135,12 @@ applies its own on-chip variation to them.
 Corner    Clock       Earliest, rise and   Latest, rise and
                       fall (ps)            fall (ps)
 ========  ==========  ===================  ===================
-SS        core_clk    214.1, 232.0         289.1, 312.7
-SS        fab_clk     137.2, 155.9         161.8, 185.0
-TT        core_clk    161.4, 169.5         223.7, 237.6
-TT        fab_clk     102.4, 109.6         122.1, 131.4
-FF        core_clk    130.6, 134.5         187.8, 199.1
-FF        fab_clk     82.9, 84.9           99.7, 102.9
+SS        core_clk    189.6, 203.4         302.6, 322.6
+SS        fab_clk     135.0, 152.4         165.9, 185.5
+TT        core_clk    141.5, 147.7         234.8, 249.2
+TT        fab_clk     100.3, 106.7         123.2, 130.9
+FF        core_clk    113.5, 116.7         194.9, 206.5
+FF        fab_clk     80.5, 82.4           99.3, 101.8
 ========  ==========  ===================  ===================
 
 
@@ -235,16 +234,16 @@ followed by one line for each of its strap segments,
 with lengths in um from the die origin and currents in mA. A site's current
 is the sum over sign-off's IR solution of the current that leaves the site's
 segments into the rest of the grid, and a segment's current is its own share.
-The sites of each rail add up to the block's 273.2 mA.
+The sites of each rail add up to the block's 270.3 mA.
 
 Currents per site (mA), VDD:
 
 ==========  ======  ======  ======  =======  =======
 y (um)      x 20.3  x 55.3  x 90.3  x 125.3  x 160.3
 ==========  ======  ======  ======  =======  =======
-95.21       10.6    27.4    27.9    26.5     10.3
-60.21       11.6    27.1    27.5    26.3     10.7
-25.21       15.4    12.4    12.9    12.3     14.3
+95.21       10.4    27.2    27.7    26.4     10.3
+60.21       11.4    26.8    27.3    26.1     10.6
+25.21       15.2    12.1    12.5    12.1     14.2
 ==========  ======  ======  ======  =======  =======
 
 Currents per site (mA), VSS:
@@ -252,10 +251,10 @@ Currents per site (mA), VSS:
 ==========  ======  ======  ======  =======  =======
 y (um)      x 20.3  x 55.3  x 90.3  x 125.3  x 160.3
 ==========  ======  ======  ======  =======  =======
-112.71      4.5     6.0     6.4     6.0      4.3
-77.71       10.5    25.1    25.3    24.9     10.0
-42.71       11.6    27.3    27.4    26.6     10.1
-7.71        11.6    8.4     8.2     8.1      10.9
+112.71      4.4     5.9     6.3     6.0      4.3
+77.71       10.4    25.0    25.1    24.8     9.9
+42.71       11.4    27.0    27.1    26.3     10.0
+7.71        11.4    8.1     8.0     8.0      10.9
 ==========  ======  ======  ======  =======  =======
 
 The sites over the filter array carry two to three times as much as those
@@ -266,17 +265,17 @@ segment's 32 nm width:
 VDD at 90.315,      Current       Per width     VSS at 90.315,      Current       Per width
 95.210, x (um)      (mA)          (mA/um)       42.710, x (um)      (mA)          (mA/um)
 ==================  ============  ============  ==================  ============  ============
-86.864              4.08          128           86.928              4.59          143
-87.632              3.43          107           87.696              3.57          112
-88.400              2.42          76            88.464              2.48          78
-89.168              2.09          65            89.232              2.10          66
-89.936              1.95          61            90.000              2.26          71
-90.704              1.88          59            90.768              2.26          70
-91.472              2.32          72            91.536              2.88          90
-92.240              2.41          75            92.304              3.07          96
-93.008              3.18          99            93.072              4.17          130
-93.776              4.16          130
-Site                27.91                       Site                27.38
+86.848              4.05          127           86.912              4.55          142
+87.616              3.40          106           87.680              3.54          110
+88.384              2.40          75            88.448              2.46          77
+89.152              2.08          65            89.216              2.08          65
+89.920              1.93          60            89.984              2.24          70
+90.688              1.87          58            90.752              2.23          70
+91.456              2.30          72            91.520              2.85          89
+92.224              2.39          75            92.288              3.04          95
+92.992              3.16          99            93.056              4.12          129
+93.760              4.14          129
+Site                27.72                       Site                27.10
 ==================  ============  ============  ==================  ============  ============
 
 The outer segments of a square carry the most, since they face the most
@@ -308,18 +307,18 @@ for each filter macro and 2.0 mW for each FIFO macro. The sign-off load adds
 the specification's macro figures to the Liberty power of the kit's
 register-file views, which charge every macro 5.84 mW at 1.0625 GHz whether
 or not it is accessed. The macros therefore draw 172.9 mW in place of the
-specification's 56 mW, and the block 191.2 mW in place of about 91 mW, so
+specification's 56 mW, and the block 189.2 mW in place of about 91 mW, so
 the IR figures below are measured at about twice the specification's load.
 Measured on the workload at TT:
 
 =====================  ============  ======================================================
 Part                   Power (mW)    Made of
 =====================  ============  ======================================================
-Logic                  12.8          combinational 6.7 mW, sequential 6.1 mW
-Clock tree             5.5           buffers and clock gates of both trees
+Logic                  12.5          combinational 6.3 mW, sequential 6.3 mW
+Clock tree             3.8           buffers and clock gates of both trees
 Filter macros (16)     141.5         93.5 mW of Liberty power and 48.0 mW of specification
 FIFO macros (4)        31.4          23.4 mW of Liberty power and 8.0 mW of specification
-Block                  191.2         273.2 mA at 0.70 V
+Block                  189.2         270.3 mA at 0.70 V
 =====================  ============  ======================================================
 
 The macro figures and the block total are estimates.
@@ -336,8 +335,8 @@ shared between the levels:
 ======  =====================  ===================  ==============================
 Rail    Block, measured        Left to the chip     Worst point in the block
 ======  =====================  ===================  ==============================
-VDD     13.5 mV (1.93%)        4.0 mV (0.57%)       ``clkbuf_macro_8``, 67.4, 69.9 um
-VSS     12.5 mV (1.78%)        5.0 mV (0.72%)       FIFO macro 1, 68.0, 16.1 um
+VDD     12.7 mV (1.82%)        4.8 mV (0.68%)       ``clkbuf_macro_8``, 67.4, 69.9 um
+VSS     12.3 mV (1.75%)        5.2 mV (0.75%)       FIFO macro 1, 68.0, 16.1 um
 ======  =====================  ===================  ==============================
 
 Both block figures are estimates and are measured at about twice the
@@ -352,7 +351,9 @@ above M7, so it cannot reach an interior site without a layer of its own
 block's M7 straps where they end on the north and south edges. Run ir-edge-1
 solved that case with sign-off's per-instance powers and layer and cut
 resistances in OpenROAD's static solver, the method of run pdn-2, after the
-same script fed at the sites had given sign-off's figures exactly:
+same script fed at the sites had given sign-off's figures exactly. It ran on
+release 1.0's database (signoff-c2), whose grid and pins release 1.1 keeps and
+whose load was 1% higher:
 
 ======  ===================  ======================================
 Rail    Fed at the sites     Fed only at the strap ends, N and S

@@ -1063,6 +1063,8 @@ take the power outside the register files from 18.4 to about 16.4 mW. The
 setup target keeps two thirds of the released margin, so that the recovery
 does not spend it. The 1,500 hold cells leave room over the roughly 1,200
 that the tree and global-route repairs placed on the released placement.
+Run signoff-e1 met each target: 5,217.1 um2, 3.83 mW, 16.37 mW, +53.1 ps and
+1,342 hold cells (runs/signoff-e1.rst).
 
 Verification
 ============

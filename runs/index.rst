@@ -179,3 +179,11 @@ cells without macros, taps or fill.
      - 0
      - 0
      - 5,217
+   * - `signoff-e2 <signoff-e2.rst>`_
+     - release 1.1: make signoff from a clean clone of 42bbc8e (SIGNOFF PASS) and the release run (SIGNOFF PASS)
+     - +53.1
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 5,217

@@ -29,6 +29,25 @@ What changed against signoff-d1
   goals take only single figures was wrong: that test had named the formula
   as a figure.
 
+Attempts at the tree
+--------------------
+
+Two tree-step runs on the released placement (the tree stage alone, with the
+flow's settings) came first:
+
+* m1 measured the delay from the buffer's own input and hooked again in two
+  rounds. That leaves out the input wire, and the pins landed 44 to 67 ps
+  ahead at SS. The register-file class had none below zero and 359 below
+  20 ps, and the repair inserted 410 hold buffers.
+* m2 measured from the tree net's driver, in three rounds. The buffers swung
+  between nets from round to round (17 moved in the third round), and the
+  pins landed 44 to 66 ps ahead at SS (241 register-file endpoints below
+  20 ps, 410 hold buffers).
+* This run adds the 5 ps gain that a move must promise; 13 buffers still
+  moved in the third round. Its tree inserted 517 hold buffers, more than
+  m1 and m2, with 105 port endpoints left at 0 to 5 ps after repair against
+  43 and 44 there. The cause of that difference was not traced.
+
 Hold endpoints at the tree
 --------------------------
 
@@ -40,9 +59,9 @@ signoff-d1 first and then this run::
     clock tree: register file                   0      0      0      7     66     84     82    239
 
 The other classes hardly moved (functional 2,052 and 2,053, ports 884 and
-877, scan links across leaves 482 and 482). The tree's repair inserted 517
-hold buffers (789 in signoff-d1), global route 427 (376) and the ECO 271
-(about 360).
+877, scan links across leaves 482 and 482). The logs report 517 hold buffers
+inserted at the tree (789 in signoff-d1), 427 at global route (376) and 271
+in the ECO (about 360).
 
 Flow's final report::
 
@@ -118,9 +137,10 @@ Hold-repair cells
     check_release_targets: 1342 hold-repair cells of 32244 instances, at most 1500
     check_release_targets: PASS
 
-The resizers' own counts add to 1,215 (517, 427 and 271); the check counts
-every ``HB`` cell and every cell named ``holdN`` in the netlist, and the
-difference was not traced. Of the cells, 384 sit on the 192 bits of each
+Counted in the stage databases, the tree left 644 hold cells, global route
+1,071 and the ECO 1,342, so global route added 427 and the ECO 271, as their
+logs say. The tree's log reports 517 inserted hold buffers for its 644
+cells; why the tree's report counts fewer cells was not traced. Of the cells, 384 sit on the 192 bits of each
 event input port, which the port budget's zero minimum delay needs against
 the gated entry registers.
 

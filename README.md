@@ -13,78 +13,81 @@ is one flat instance, closed on ASAP7 with M8 and M9 removed, at 1.0625 GHz
 
 ![Routed design](runs/rse_final.png)
 
-The picture shows the released routed design (run signoff-c2, power grid
+The picture shows the routed design of release 1.1 (run signoff-e2, power grid
 hidden): the four hash columns of filter macros (generation 0 above
 generation 1) north of the centre, the FIFO macros on the south edge,
 ingress pins west, egress east, reports south, AHB, clocks and test north.
 
 ## Targets and results
 
-Every figure comes from run signoff-c2 (runs/signoff-c2.rst): `make signoff
-THREADS=8` from a clean clone of commit 439e0d0 with an empty build folder,
+Every figure comes from run signoff-e2 (runs/signoff-e2.rst): `make signoff
+THREADS=8` from a clean clone of commit 42bbc8e with an empty build folder,
 whose unedited verdict was SIGNOFF PASS. Every figure that passes through a
 register file rests on the macros' typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +30.9 ps (estimate); worst path `rpt_ready` to the FIFO count | signoff-c2, 439e0d0 |
-| Fabric clock setup, 75 ps | 2.5 ns | +513.8 ps (AHB read data to `ahb_hrdata`) | signoff-c2, 439e0d0 |
-| Crossings, bounded to one core period | 941 ps | +701.7 ps | signoff-c2, 439e0d0 |
-| Hold, 8 ps, at SS, TT and FF | 0 ps or better | +9.3 ps at FF, +18.6 ps at TT, +26.1 ps at SS | signoff-c2, 439e0d0 |
-| Scan shift at 100 MHz | 10 ns | setup +701.7 ps at SS; 8 chains, 7,152 flops, 0 wrong bits | signoff-c2, 439e0d0 |
-| Port budgets | 425, 470, 375 ps and 1.25 ns | met with the slacks above; port skew 31.3 ps of 47.1 (command), 26.4 ps of 28 (`check_port_clocks`) | signoff-c2, 439e0d0 |
-| Slew and capacitance | Liberty's limits, 320 ps | 0 pins over; worst 248.2 ps, 12.0 fF of 23.0 | signoff-c2, 439e0d0 |
-| Clock slew at TT | 60 ps | 39.9 ps | signoff-c2, 439e0d0 |
-| Throughput | one event a core cycle | 1000 events per 1000 cycles | bench `test=workload`, signoff-c2 |
-| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-c2 |
-| Cells | about 50,000 placed, corrected in doc/plan.rst | 29,765 synthesized; 37,479 placed | signoff-c2, 439e0d0 |
-| Outline | 1.5:1 at 50% starting utilization, frozen | 180.63 x 120.42 um die (21,751 um2, inside the limits' goal), 49.96% starting, 55.02% routed | signoff-c2, 439e0d0 |
-| SLVT share | at most 32% of cells | 1.12% of cells | signoff-c2 (`check_slvt_share`) |
-| Static IR drop | at most 2.5% per rail | 1.93% VDD (13.5 mV), 1.78% VSS (12.5 mV) (estimate) | signoff-c2, 439e0d0 |
-| Power layers | M1 rails, M5 to M7 straps, fed from M7 | M1 rails, stack landing metal on M2 to M4 only, M5 to M7 straps, 35 M7 feed sites | signoff-c2 (`check_supply_layers`) |
-| Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres; 0 shapes above M7 in the GDS | signoff-c2 |
-| DRC | no class beyond a stock block's | 0 judged markers (50 of 247 windows sampled) | signoff-c2, 439e0d0 |
-| LVS, equivalence, crossings | pass | pass | signoff-c2, 439e0d0 |
-| Power (workload, TT) | about 91 mW (3.0 and 2.0 mW a macro) | 191.2 mW, of which 172.9 mW macros (estimate) | signoff-c2, 439e0d0 |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff-c2, 439e0d0 |
-| Mutants | 85% of 30 and 70% of 20 | 30 of 30, 17 of 20; survivors 94, 103, 105 | signoff-c2, 439e0d0 |
+| Core clock setup, SS, 5% OCV, 28 ps | 941 ps | +53.1 ps (estimate); worst path `u_eg_stage.in_read_pointer` to `u_eg_stage.h1_partials[36]` | signoff-e2, 42bbc8e |
+| Fabric clock setup, 75 ps | 2.5 ns | +513.8 ps (AHB read data to `ahb_hrdata`) | signoff-e2, 42bbc8e |
+| Crossings, bounded to one core period | 941 ps | +701.5 ps | signoff-e2, 42bbc8e |
+| Hold, 8 ps, at SS, TT and FF | 0 ps or better | +1.1 ps at FF, +6.5 ps at TT, +15.3 ps at SS | signoff-e2, 42bbc8e |
+| Scan shift at 100 MHz | 10 ns | setup +701.5 ps at SS; 8 chains, 7,152 flops, 0 wrong bits | signoff-e2, 42bbc8e |
+| Port budgets | 425, 470, 375 ps and 1.25 ns | met with the slacks above; port skew 28.5 ps of 47.1 (command), 26.7 ps of 28 (`check_port_clocks`) | signoff-e2, 42bbc8e |
+| Slew and capacitance | Liberty's limits, 320 ps | 0 pins over; worst 272.6 ps, 12.1 fF of 23.0 | signoff-e2, 42bbc8e |
+| Clock slew at TT | 60 ps | 45.3 ps | signoff-e2, 42bbc8e |
+| Throughput | one event a core cycle | 1000 events per 1000 cycles | bench `test=workload`, signoff-e2 |
+| Latency without contention | at most 13 cycles | 9 | bench `test=workload`, signoff-e2 |
+| Cells | about 50,000 placed, corrected in doc/plan.rst | 29,765 synthesized; 32,224 placed | signoff-e2, 42bbc8e |
+| Outline | 1.5:1 at 50% starting utilization, frozen | 180.63 x 120.42 um die (21,751 um2, inside the limits' goal), 49.96% starting, 52.05% routed | signoff-e2, 42bbc8e |
+| SLVT share | at most 32% of cells | 0.44% of cells | signoff-e2 (`check_slvt_share`) |
+| Static IR drop | at most 2.5% per rail | 1.82% VDD (12.7 mV), 1.75% VSS (12.3 mV) (estimate) | signoff-e2, 42bbc8e |
+| Power layers | M1 rails, M5 to M7 straps, fed from M7 | M1 rails, stack landing metal on M2 to M4 only, M5 to M7 straps, 35 M7 feed sites | signoff-e2 (`check_supply_layers`) |
+| Metal | M1 to M7, reserved M7 tracks empty | 0 shapes within 48 nm of the 941 reserved centres; 0 shapes above M7 in the GDS | signoff-e2 |
+| DRC | no class beyond a stock block's | 0 judged markers (50 of 247 windows sampled) | signoff-e2, 42bbc8e |
+| LVS, equivalence, crossings | pass | pass | signoff-e2, 42bbc8e |
+| Power (workload, TT) | about 91 mW (3.0 and 2.0 mW a macro) | 189.2 mW, of which 172.9 mW macros (estimate) | signoff-e2, 42bbc8e |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff-e2, 42bbc8e |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30, 17 of 20; survivors 94, 103, 105 | signoff-e2, 42bbc8e |
+
+Release 1.1's own targets (doc/plan.rst, Release targets), from the same run:
+
+| Target | Release 1.0 (signoff-c2) | Release 1.1 (signoff-e2) | Bound | Where checked |
+|---|---|---|---|---|
+| Cell area | 5,832.7 um2 | 5,217.1 um2 | at most 5,400 | goal `cell_area_um2` |
+| Clock power, TT workload (estimate) | 5.55 mW | 3.83 mW | at most 4.0 | goal `clock_power_mw` |
+| Power outside the register files (estimate) | 18.4 mW | 16.37 mW | at most 16.5 | goal `logic_power_mw` (`power_mw - macro_power_mw`) |
+| Setup slack at SS (estimate) | +30.9 ps | +53.1 ps | at least +20 | goal `setup_slack_ns` |
+| Hold-repair cells | 6,048 | 1,342 | at most 1,500 | `check_release_targets` |
 
 ## Status
 
-Release 1.0 (commit 439e0d0) signs off from a clean checkout at every target
-of the specification (signoff-c2), with the power grid on M1 rails alone (M2
-rails dropped, runs/pdn-3.rst). The flow on this branch is the release 1.1
-recovery of clock power, area and hold buffers (see Release 1.1 below), and
-it does not sign off yet: its last run (signoff-d1) misses hold by 0.15 ps
-and the clock slew limit on nine pins. The figures in the table above are
-release 1.0's. The testbench covers a reset pulse at every phase
-of both crossing transfers (review finding R18), and the hand-off views carry
-supplies, area and insertion delay and are each checked on the written file.
+Release 1.1 (commit 42bbc8e) signs off from a clean checkout at every target
+of the specification and at the release's own targets (signoff-e2), against the
+record renewed from run signoff-e1. Release 1.0 (commit 439e0d0, signoff-c2)
+is described below; release 1.1 keeps its RTL, outline, limits and testbench.
+The testbench covers a reset pulse at every phase of both crossing transfers
+(review finding R18), and the hand-off views carry supplies, area and
+insertion delay and are each checked on the written file.
 
 Open:
 
 - The top cannot drive an interior M7 feed site from its reserved M7 tracks
   alone (doc/design_review.rst, R23 and R26). Fed only at the strap ends on
   the north and south edges, the block alone would drop 7.90% on VDD and
-  7.40% on VSS (run ir-edge-1, an estimate).
+  7.40% on VSS (run ir-edge-1, on release 1.0's database, an estimate).
 - The IR figure is measured at about twice the specification's load,
   because the sign-off load adds the specification's macro figures to the
-  Liberty power of the kit's register-file views. The block takes 13.5 mV
-  on VDD and 12.5 mV on VSS of the 17.5 mV, which leaves the chip 4.0 and
-  5.0 mV.
+  Liberty power of the kit's register-file views. The block takes 12.7 mV
+  on VDD and 12.3 mV on VSS of the 17.5 mV, which leaves the chip 4.8 and
+  5.2 mV.
 - No current-density rule is checked at the feed sites, since the kit has
-  none (R29). The worst segment carries about 4.6 mA on 32 nm.
+  none (R29).
 - Mutants 94, 103 and 105 survive. The bench may not reach inside the
   design, and none of them shows at the ports within a simulation
   (doc/plan.rst, Verification).
 - The command's DRC judges 50 of the die's 247 windows.
-- signoff-c2 compared against a record whose netlist had been synthesized
-  under the wrong list of excluded cells (runs/signoff-c2.rst). Its figures
-  lay within the record's 2%, and the record was renewed from signoff-c2,
-  but no clean run has yet compared against the renewed record. The cause,
-  a flow stage that could synthesize again under its own cell list, is
-  fixed: stages rebuild from their inputs' content and only synthesis
-  synthesizes, which CI shows on a kept build folder.
+- The power outside the register files lies 0.13 mW under its target, and
+  the port skew 1.3 ps under `check_port_clocks`' 28 ps.
 
 RTL freeze: the RTL is frozen at the commit that declares it here. The
 outline is fixed at a die of 180.63 x 120.42 um (21,751 um2, 1.5:1), with a
@@ -97,9 +100,11 @@ needs a reason from a report, a review or a failing test.
 Release 1.0 is commit 439e0d0, signed off by run signoff-c2 (`make signoff`
 from a clean clone, SIGNOFF PASS unedited) and by `signoff run
 signoff/rse.toml --release` on its results, which also gave SIGNOFF PASS
-(runs/release-1.0.rst). The later commits add only the records of these runs,
-the documents and a renewed `runs/signoff.csv`. `make handoff` wrote these
-views, each checked on the written file:
+(runs/release-1.0.rst). The commits after it up to 84d4a01 added only the
+records of these runs, the documents and a renewed `runs/signoff.csv`; the
+later ones are release 1.1's. `make handoff` wrote these views of release
+1.0, each checked on the written file. Its GDS and SPEF carry their write
+date, so those two checksums are not reproduced by a rebuild:
 
 | View | SHA-256 |
 |---|---|
@@ -128,44 +133,71 @@ The `shift` SDC files assume the kit's clock-gate views without the `when`
 condition on their falling arc, as sign-off reads them (doc/integration.rst,
 Constraints).
 
-## Release 1.1 (in closure)
+## Release 1.1
 
-Release 1.1 keeps the RTL (frozen at 4f59c09), the outline and the locked
-limits, and recovers power and area in the clock tree and the hold repair.
-Its own targets and their derivation are in doc/plan.rst (Release targets).
-The changes, with the attempts that led to them, are in runs/cts-b.rst:
+Release 1.1 is commit 42bbc8e, signed off by run signoff-e2 (`make signoff`
+from a clean clone, SIGNOFF PASS unedited against the record that run
+signoff-e1 renewed) and by `signoff run signoff/rse.toml --release` on its
+results, which also gave SIGNOFF PASS (runs/signoff-e2.rst). It keeps the RTL
+(frozen at 4f59c09), the outline, the locked limits and the testbench of
+release 1.0, and recovers power and area in the clock tree and the hold
+repair. Its targets and their derivation are in doc/plan.rst (Release
+targets); the attempts that led to the changes are in runs/cts-b.rst and
+runs/signoff-e1.rst.
+
+What changed:
 
 - The scan chains are stitched again in clock-tree order after the tree, so
   that chain neighbours share a leaf buffer (leaf changes per core chain
   from about 650 to about 100).
-- The tree builder's dummy loads are off, and leaf buffers are resized to
+- The tree builder's dummy loads are off. Leaf buffers more than 12 um from
+  their flops' centre are moved there, and leaf buffers are resized to
   `BUFx5` after the tree.
+- Each register file's clock buffer is hooked on the tree net that brings its
+  clock pins about 70 ps ahead of the mean register arrival at SS, on the
+  measured delay of buffer and wire (47 to 74 ps reached). Before, the pins
+  came about 16 ps ahead at FF, and the register files' inputs were the
+  largest class of hold misses.
 - Hold is repaired to zero slack after the tree and at global route. A
-  timing ECO after detailed routing repairs hold below 1 ps (5 ps on the
-  register files) and setup below 22 ps, returns far leaf buffers to
-  `BUFx12` and routes every signal net again.
+  timing ECO after detailed routing repairs hold below 2 ps (6 ps on the
+  register files) and setup below 35 ps by sizing, returns far leaf buffers
+  to `BUFx12` and routes every signal net again.
+- Stages rebuild from the content of their inputs, and only synthesis
+  synthesizes.
 - The hand-off GDS carries zero dates and the SPEF a fixed date line
   (`scripts/clear_view_stamps.py`), so that a rebuild of one commit gives the
-  same checksums. This has not yet been compared between two runs.
+  same checksums. Run signoff-e2, from a clean clone, wrote every view
+  below with the same checksum as run signoff-e1 in the main checkout, the
+  GDS and the SPEF included.
 
-Run signoff-d1 (runs/signoff-d1.rst, commit d87b429) measured:
+`make handoff` wrote these views, each checked on the written file:
 
-| Figure | 1.0 (signoff-c2) | signoff-d1 | 1.1 target |
-|---|---|---|---|
-| Cell area | 5,832.7 um2 | 5,241.3 um2 | 5,400 |
-| Clock power, TT workload (estimate) | 5.55 mW | 3.86 mW | 4.0 |
-| Power outside the register files (estimate) | 18.4 mW | 16.4 mW | 16.5 |
-| Hold-repair cells | 6,048 | 1,527 | 1,500 |
-| Setup slack at SS | +30.9 ps | +18.6 ps | +20 |
-| Hold slack at FF | +9.3 ps | -0.15 ps (one endpoint) | 0 |
-| Clock slew at TT | 39.9 ps | 116.2 ps (nine pins) | 60 |
+| View | SHA-256 |
+|---|---|
+| `rse.gds` | `f787d3bc8ab74bb36f58563493c6b23bd2647b01c7018d7317150c9c746d5a38` |
+| `rse.lef` | `b3b47241369354c8aed0cc14ae348200428d0f0b1d17802ec91f9a445ca407d3` |
+| `rse.v` | `a86618a3f0a4d15911312c8f788bf05aa870e1e157ce200a5b461f4963e3889d` |
+| `rse_pg.v` | `79dc6435b10757d2148ca9b671843b0b26434f3ae87f9494bbd48e6f57e0b331` |
+| `rse.spef` | `19c61416e87d5c07b981da1baf81f3d5440705c797564e6e4d9c5cebb5fa3a22` |
+| `rse_feed_sites.txt` | `f9554072e19a5c47493fc5bb6bbe05a47aaf18bdac6a8d226801f382227a5097` |
+| `rse_slow.lib` | `18bb3db5e73dc65084051b3a8c0c2cc247aac5cc9881af2690e9c18c4fc56e27` |
+| `rse_typical.lib` | `8040ec79d889dc7ba6f2aa6afed8ff88bcc0dafa41000ba255a4455cf4fbf905` |
+| `rse_fast.lib` | `67fd4bde8f7aa1063cbcab708e1185cfd54b5627133f784bfd55b6387039552d` |
+| `rse_func_slow.sdc` | `33bd039d83c8c86820099cafa9b5d7b2fd01f4db12bb58b70674f9c82cc49303` |
+| `rse_func_typical.sdc` | `3eb17459c4db17b78942a95e4fb7ce3966afeefa782a1caf43b902b96e6e56f4` |
+| `rse_func_fast.sdc` | `aeb90669288dd95e7db5c0d070c5536f3209358b57bdb11c0aaafe442952ea8d` |
+| `rse_shift_slow.sdc` | `0ce52e1c159de80032b432c5c4f86daf9279814c68f2b439b24869e6fb89867a` |
+| `rse_shift_typical.sdc` | `6550a525b38b12ffff28711762b1852c37d1a80c89ec6b366bf886b835edad94` |
+| `rse_shift_fast.sdc` | `b7e2fd20e41ee2ace58df31645fd332ca466e0a465720660351b69c2a48d8e39` |
 
-Its verdict was SIGNOFF FAIL (slack, clocks, goals, and record, which was
-not renewed). Open before release: the last level of a gated branch must be
-moved to its flops in the tree step, the ECO's own routing moves hold by
-about 1 ps, and the setup and hold-cell targets are missed by 1.4 ps and 27
-cells. No clean-checkout run and no release run of the 1.1 flow have been
-made.
+Not checked: current density at the feed sites (the kit has no rule), DRC
+outside the 50 sampled windows of the die's 247, and the register files' own
+layout, which the kit does not give. Every figure that rests on the register
+files' typical-only views (setup through a macro, power, IR drop) is an
+estimate. The `shift` SDC files assume the kit's clock-gate views without the
+`when` condition on their falling arc, as sign-off reads them
+(doc/integration.rst, Constraints). The integration notes' figures are
+release 1.0's unless they say otherwise.
 
 ## Layout
 
@@ -214,8 +246,7 @@ power table),
 checks, and each of them on a broken copy), and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run signoff/rse.toml` and then
 the project's own checks, the hand-off views and their checks on broken
-copies. A whole `make signoff` took 1 hour 5 minutes on 8 threads, sharing the
-machine (signoff-c2).
+copies. A whole `make signoff` took 1 hour 17 minutes on 8 threads (signoff-e2).
 `make handoff` writes the hand-off views from the routed database and the
 sign-off output folder, `make handoff-bad` runs their checks on broken
 copies (it needs the routed views, so it runs in `make signoff`, not in CI),
