@@ -1007,8 +1007,10 @@ rounds, and moves it only for a gain of at least 5 ps, since each net's own
 wire changes the delay. The tree nets' arrivals are discrete, so the pins land
 47 to 74 ps ahead at SS, and the register-file misses at the tree fell to
 none below zero (239 below 20 ps). The price is setup into the register
-files, which had 100 ps at SS, and hold from their read data, which had
-150 ps at FF.
+files and hold from their read data. Read in OpenSTA with the flow's
+constraints and the routed parasitics, the worst setup into a register file
+at SS went from 100 ps (signoff-d1) to 80 ps (signoff-e2), and the worst hold
+from read data at FF from 150 to 130 ps.
 
 At release 1.0 about two scan links in three crossed leaves, and with a 15 ps
 hold margin the repair placed 6,047 hold buffers, about one for each scan
