@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
-# ECO 1 routing in rounds. Each round routes the changed nets around the held
-# wiring of every other net. Held nets next to a violation that the router
-# could not clear join the changed nets of the next round, except the nets of
-# hold-critical frozen paths that the first step lists, and the last round
-# must end clean. The changed nets' wiring then goes into the DEF.
+# ECO 1 routing in rounds. Each round routes a set of nets around the held
+# wiring of every other net, and its wiring goes into the working DEF. The
+# first round routes the changed nets. Each later round routes again only
+# the nets whose wiring lies next to a violation that the last round could
+# not clear, the ECO's own and held nets alike; every other net keeps its
+# wiring, so that the rounds work on ever smaller regions. The nets of
+# hold-critical frozen paths that the edit step lists stay held for the
+# first KEEP_ROUNDS rounds, with their neighbours released in a wider
+# margin, and may be routed again after that. The last round must end clean.
 # Usage: rse_eco1_route.sh PLACED.def CHANGED.txt ROUTED.def ROUTED_NETS.txt
 set -euo pipefail
 
@@ -14,15 +18,23 @@ routed_nets=$4
 work=$(dirname "$routed")
 name=$(basename "$routed" .def)
 tech_lef=$RSE_PLATFORM/lef/asap7_tech_1x_201209.lef
-rounds=8
+rounds=10
+keep_rounds=5
+keep=$work/eco1_hold_nets.txt
+current=$work/${name}_current.def
+ours=$work/${name}_ours.txt
 
+test -s "$keep" || { echo "eco1 route: $keep is missing"; exit 1; }
+cp "$placed" "$current"
 cp "$changed" "$work/${name}_nets_1.txt"
+sort -u "$changed" > "$ours"
 for round in $(seq 1 $rounds); do
   nets=$work/${name}_nets_$round.txt
   report=$work/${name}_drc_$round.rpt
-  python3 "$RSE_ROOT/scripts/eco_route_def.py" hold --def "$placed" --nets "$nets" --lef "$tech_lef" \
+  rm -f "$report"
+  python3 "$RSE_ROOT/scripts/eco_route_def.py" hold --def "$current" --nets "$nets" --lef "$tech_lef" \
     --out "$work/${name}_held.def"
-  iterations=10
+  iterations=20
   if [ "$round" -eq "$rounds" ]; then
     iterations=40
   fi
@@ -32,16 +44,24 @@ for round in $(seq 1 $rounds); do
     > "$work/${name}_route_$round.log" 2>&1 || { tail -20 "$work/${name}_route_$round.log"; exit 1; }
   test -f "$report" || { echo "eco1 route: no violation report from round $round"; exit 1; }
   violations=$(grep -c '^violation type' "$report" || true)
-  echo "eco1 route: $name round $round, $(wc -l < "$nets") nets routed, $violations violations left"
+  python3 "$RSE_ROOT/scripts/eco_route_def.py" splice --def "$current" --routed "$work/${name}_scratch.def" \
+    --nets "$nets" --out "$current.new"
+  mv "$current.new" "$current"
+  sort -u "$ours" "$nets" > "$ours.new" && mv "$ours.new" "$ours"
+  echo "eco1 route: $name round $round, $(wc -l < "$nets") nets routed, $violations violations left," \
+    "$(wc -l < "$ours") nets routed by the ECO so far"
   if [ "$violations" -eq 0 ]; then
-    python3 "$RSE_ROOT/scripts/eco_route_def.py" splice --def "$placed" --routed "$work/${name}_scratch.def" \
-      --nets "$nets" --out "$routed"
-    cp "$nets" "$routed_nets"
+    cp "$current" "$routed"
+    cp "$ours" "$routed_nets"
     exit 0
   fi
   if [ "$round" -lt "$rounds" ]; then
-    python3 "$RSE_ROOT/scripts/eco_route_def.py" release --def "$placed" --nets "$nets" --lef "$tech_lef" \
-      --drc "$report" --keep "$work/eco1_hold_nets.txt" --out "$work/${name}_nets_$((round + 1)).txt"
+    release_kept=()
+    if [ "$round" -ge "$keep_rounds" ]; then
+      release_kept=(--release-kept)
+    fi
+    python3 "$RSE_ROOT/scripts/eco_route_def.py" release --def "$current" --nets "$ours" --lef "$tech_lef" \
+      --drc "$report" --keep "$keep" "${release_kept[@]}" --out "$work/${name}_nets_$((round + 1)).txt"
   fi
 done
 echo "eco1 route: FAIL: $violations violations after $rounds rounds, see $report"

@@ -6,9 +6,12 @@ hold:    every routed net that the ECO left alone leaves the design, and its
          DEF routes only the changed nets, around that wiring.
 splice:  the changed nets' wiring from that session goes into the placed DEF,
          whose other nets keep their own wiring.
-release: held nets whose wiring lies next to a violation that the router
-         could not clear join the changed nets of the next round, except
-         the nets of a --keep list.
+release: the routed nets whose wiring lies next to a violation that the
+         router could not clear are routed again in the next round; every
+         other net, the ECO's own nets included, keeps its wiring. Nets of
+         a --keep list stay held unless the ECO routed them (--ours) or
+         --release-kept is given; next to a violation that such a held net
+         touches, the other nets are released in a wider margin.
 
 Held nets are not kept as special or fixed nets: the router stopped on the
 first (signal 11 in its net import) and asked for access points on the pins
@@ -17,7 +20,7 @@ of the second (DRT-1231).
 Usage:
   eco_route_def.py hold --def PLACED.def --nets CHANGED.txt --lef TECH.lef --out HELD.def
   eco_route_def.py splice --def PLACED.def --routed ROUTED.def --nets CHANGED.txt --out FINAL.def
-  eco_route_def.py release --def PLACED.def --nets CHANGED.txt --lef TECH.lef --drc ROUTE.rpt [--keep NETS.txt] --out MORE.txt
+  eco_route_def.py release --def ROUTED.def --nets OURS.txt --lef TECH.lef --drc ROUTE.rpt [--keep NETS.txt [--release-kept]] --out NEXT.txt
 """
 
 import argparse
@@ -217,14 +220,15 @@ def splice(arguments):
 
 
 def release(arguments):
-    """Held nets whose wiring lies within 0.2 um of a violation against held
-    wiring, or within 0.4 um of one between changed nets."""
+    """Routed nets whose wiring lies within 0.2 um of a violation against held
+    wiring, or within 0.4 um of one between routed nets; next to a violation
+    that a kept net touches, every other net within 1.0 um."""
     text = Path(arguments.def_file).read_text()
-    changed = read_names(arguments.nets)
+    ours = read_names(arguments.nets)
     report = Path(arguments.drc).read_text() if Path(arguments.drc).is_file() else None
     if report is None:
         fail(f"{arguments.drc} is missing")
-    boxes = []
+    violations = []
     against = 0
     for match in re.finditer(r"srcs:(.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", report):
         x0, y0, x1, y1 = (round(float(v) * 1000) for v in match.group(2, 3, 4, 5))
@@ -232,46 +236,76 @@ def release(arguments):
             against += 1
             margin = 200
         else:
-            # between changed nets: the held wiring around them leaves too
+            # between routed nets: the held wiring around them leaves too
             # little room, so their neighbours move as well
             margin = 400
-        boxes.append((x0 - margin, y0 - margin, x1 + margin, y1 + margin))
-    if report.count("violation type") != len(boxes):
-        fail(f"{arguments.drc}: {report.count('violation type')} violations, {len(boxes)} read")
+        violations.append((x0, y0, x1, y1, margin))
+    if report.count("violation type") != len(violations) or not violations:
+        fail(f"{arguments.drc}: {report.count('violation type')} violations, {len(violations)} read")
     widths = layer_widths(arguments.lef)
     vias = lef_vias(arguments.lef)
     bucket = 2000
-    grid = {}
-    for index, box in enumerate(boxes):
-        for bx in range(box[0] // bucket, box[2] // bucket + 1):
-            for by in range(box[1] // bucket, box[3] // bucket + 1):
-                grid.setdefault((bx, by), []).append(box)
-    kept = read_names(arguments.keep) if arguments.keep else set()
-    released = set()
-    refused = set()
+    wide = 1000
+
+    def grid_of(margins):
+        grid = {}
+        for index, (x0, y0, x1, y1, margin) in enumerate(violations):
+            m = margins(index, margin)
+            if m is None:
+                continue
+            box = (x0 - m, y0 - m, x1 + m, y1 + m)
+            for bx in range(box[0] // bucket, box[2] // bucket + 1):
+                for by in range(box[1] // bucket, box[3] // bucket + 1):
+                    grid.setdefault((bx, by), []).append((index, box))
+        return grid
+
+    kept = read_names(arguments.keep) - ours if arguments.keep else set()
+    routed = []
     for statement in split_nets(section(text, "NETS").group(2)):
-        name = net_name(statement)
-        if name in changed or "+ ROUTED" not in statement:
+        if "+ ROUTED" in statement:
+            routed.append((net_name(statement), wiring_rects(statement, widths, vias)))
+    grid = grid_of(lambda index, margin: margin)
+    near = set()
+    refused = set()
+    kept_boxes = set()
+    for name, rects in routed:
+        hits = set()
+        for rect in rects:
+            hits |= near_boxes(rect, grid, bucket)
+        if not hits:
             continue
-        if name in kept:
-            if any(near_box(rect, grid, bucket) for rect in wiring_rects(statement, widths, vias)):
-                refused.add(name)
-            continue
-        if any(near_box(rect, grid, bucket) for rect in wiring_rects(statement, widths, vias)):
-            released.add(name)
-    Path(arguments.out).write_text("\n".join(sorted(changed | released)) + "\n")
-    print(f"eco_route_def: {len(boxes)} violations, {against} against held wiring, {len(released)} held nets released, "
-          f"{len(refused)} kept as hold-critical")
+        if name in kept and not arguments.release_kept:
+            refused.add(name)
+            kept_boxes |= hits
+        else:
+            near.add(name)
+    widened = set()
+    if kept_boxes:
+        wide_grid = grid_of(lambda index, margin: wide if index in kept_boxes else None)
+        for name, rects in routed:
+            if name in near or name in kept:
+                continue
+            if any(near_boxes(rect, wide_grid, bucket) for rect in rects):
+                widened.add(name)
+    chosen = near | widened
+    if not chosen:
+        fail("no net next to a violation can be routed again")
+    Path(arguments.out).write_text("\n".join(sorted(chosen)) + "\n")
+    print(f"eco_route_def: {len(violations)} violations, {against} against held wiring, {len(chosen)} nets to route again "
+          f"({len(chosen & ours)} routed by the ECO before, {len(chosen - ours)} released held nets, "
+          f"{len(widened)} of them in the wider margin), {len(refused)} kept as hold-critical")
 
 
-def near_box(rect, grid, bucket):
+def near_boxes(rect, grid, bucket):
+    """Indices of the violation boxes that a wiring rectangle overlaps."""
     _, x0, y0, x1, y1 = rect
+    hits = set()
     for bx in range(x0 // bucket, x1 // bucket + 1):
         for by in range(y0 // bucket, y1 // bucket + 1):
-            for box in grid.get((bx, by), ()):
+            for index, box in grid.get((bx, by), ()):
                 if x0 < box[2] and x1 > box[0] and y0 < box[3] and y1 > box[1]:
-                    return True
-    return False
+                    hits.add(index)
+    return hits
 
 
 def main():
@@ -281,7 +315,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--lef")
-    parser.add_argument("--keep", help="release: nets that are never released")
+    parser.add_argument("--keep", help="release: held nets that are not released")
+    parser.add_argument("--release-kept", action="store_true", help="release: the --keep nets are released too")
     parser.add_argument("--routed")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
