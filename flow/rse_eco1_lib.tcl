@@ -33,10 +33,16 @@ proc eco1_read_timing {} {
   }
 }
 
-proc eco1_extract {spef label} {
+# Extraction runs in a session of its own (flow/rse_eco1_extract.tcl): the
+# extractor orders every net's wiring anew in the database, and a DEF written
+# after it loses the router's patch rectangles on every net, frozen or not.
+proc eco1_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
+}
+
+proc eco1_read_parasitics {spef label} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

@@ -1,4 +1,5 @@
-# ECO 1 repair step: the routed ECO database from its DEF, extracted, and
+# ECO 1 repair step: the routed ECO database from its DEF, with the
+# parasitics that flow/rse_eco1_extract.tcl extracted from it, and
 # setup and hold repaired on the changed paths. Every frozen cell keeps its
 # master and place. Setup is repaired by giving new cells on failing paths
 # the SLVT twin of their master (same footprint and pins, so neither cells
@@ -153,7 +154,7 @@ proc eco1_hold_cells {movable margin setup_floor master_name} {
 eco1_read_layout $::env(RSE_ECO1_DEF)
 set block [ord::get_db_block]
 eco1_read_timing
-eco1_extract $work/eco1_routed.spef "routed, extracted"
+eco1_read_parasitics $::env(RSE_ECO1_SPEF) "routed, extracted"
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 

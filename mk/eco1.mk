@@ -44,8 +44,8 @@ ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/rse/base
 ECO1_HOLD_MARGIN := 5
 ECO1_SETUP_MARGIN := 35
 ECO1_STAMP := $(ECO1_FLOW)/stamps/eco1.sha256
-ECO1_SCRIPTS := $(addprefix $(ROOT)/flow/,rse_eco1.tcl rse_eco1_lib.tcl rse_eco1_route.sh rse_eco1_route.tcl rse_eco1_repair.tcl \
-  rse_eco1_fill.tcl) \
+ECO1_SCRIPTS := $(addprefix $(ROOT)/flow/,rse_eco1.tcl rse_eco1_lib.tcl rse_eco1_route.sh rse_eco1_route.tcl rse_eco1_extract.tcl \
+  rse_eco1_repair.tcl rse_eco1_fill.tcl) \
   $(addprefix $(ROOT)/scripts/,eco_cones.py eco_route_def.py)
 
 .PHONY: eco1 eco1-layout
@@ -88,7 +88,9 @@ $(ECO1_RESULTS)/eco1.done: $(ECO1_STAMP)
 	  RSE_ECO1_CHAINS_IN=$(ECO1_FROZEN)/rse_scan_chains.txt RSE_ECO1_CHAINS_OUT=$(ECO1_RESULTS)/rse_scan_chains.txt \
 	  $(OPENROAD_RUN) flow/rse_eco1.tcl 2>&1 | tee $(LOGS)/7_eco1_edit.log
 	$(call eco1_route,eco1_placed.def,eco1_nets_1.txt,eco1_routed_1)
-	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_routed_1.def RSE_ECO1_NETS=$(ECO1_WORK)/eco1_routed_1_nets.txt \
+	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_routed_1.def RSE_ECO1_SPEF=$(ECO1_WORK)/eco1_routed_1.spef \
+	  $(OPENROAD_RUN) flow/rse_eco1_extract.tcl 2>&1 | tee $(LOGS)/7_eco1_extract.log
+	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_routed_1.def RSE_ECO1_SPEF=$(ECO1_WORK)/eco1_routed_1.spef \
 	  RSE_ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) RSE_ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	  $(OPENROAD_RUN) flow/rse_eco1_repair.tcl 2>&1 | tee $(LOGS)/7_eco1_repair.log
 	if [ -s $(ECO1_WORK)/eco1_nets_2.txt ]; then \

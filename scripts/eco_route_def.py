@@ -93,7 +93,11 @@ def lef_vias(lef):
 
 
 def wiring_rects(statement, widths, vias):
-    """Rectangles (layer, x0, y0, x1, y1) of a routed regular net's wiring."""
+    """Rectangles (layer, x0, y0, x1, y1) of a routed regular net's wiring.
+
+    A path starts on its layer and moves to the via's other metal layer at
+    each via in it ('M1 ( x y ) VIA12 ( x2 * ) VIA23 ( * y3 )'), as write_def
+    gives wiring that it read from another DEF."""
     _, _, wiring = statement.partition("+ ROUTED")
     tokens = re.findall(r"\(|\)|[^\s()]+", wiring.rstrip().rstrip(";"))
     segments = [[]]
@@ -105,8 +109,9 @@ def wiring_rects(statement, widths, vias):
     rects = []
     for segment in segments:
         layer = segment[0]
-        width = widths[layer]
-        points = []
+        if layer not in widths:
+            fail(f"{net_name(statement)}: a path starts on {layer}, which is no routing layer")
+        last = None
         index = 1
         while index < len(segment):
             token = segment[index]
@@ -117,33 +122,46 @@ def wiring_rects(statement, widths, vias):
             elif token == "(":
                 end = segment.index(")", index)
                 values = segment[index + 1:end]
-                x = points[-1][0] if values[0] == "*" else int(values[0])
-                y = points[-1][1] if values[1] == "*" else int(values[1])
-                points.append((x, y, int(values[2]) if len(values) > 2 else width // 2))
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                point = (x, y, int(values[2]) if len(values) > 2 else widths[layer] // 2)
+                if last is not None and (x, y) != last[:2]:
+                    rects.append(wire_rect(statement, layer, widths[layer], last, point))
+                last = point
                 index = end + 1
             elif token == "RECT":
                 dx0, dy0, dx1, dy1 = (int(v) for v in segment[index + 2:index + 6])
-                x, y, _ = points[-1]
+                x, y, _ = last
                 rects.append((layer, x + dx0, y + dy0, x + dx1, y + dy1))
                 index += 7
             else:
                 if token not in vias:
                     fail(f"{net_name(statement)}: via {token} is not in the technology LEF")
-                x, y, _ = points[-1]
+                x, y, _ = last
+                metals = []
                 for via_layer, x0, y0, x1, y1 in vias[token]:
                     rects.append((via_layer, x + x0, y + y0, x + x1, y + y1))
+                    if via_layer in widths and via_layer not in metals:
+                        metals.append(via_layer)
+                if layer not in metals or len(metals) != 2:
+                    fail(f"{net_name(statement)}: via {token} on {layer} does not join it to one other layer")
+                layer = metals[1] if metals[0] == layer else metals[0]
+                # a wire after the via starts at its centre, with the new layer's extension
+                last = (x, y, widths[layer] // 2)
                 index += 1
-        half = width // 2
-        for (x0, y0, e0), (x1, y1, e1) in zip(points, points[1:]):
-            if y0 == y1:
-                left, right = (x0 - e0, x1 + e1) if x0 <= x1 else (x1 - e1, x0 + e0)
-                rects.append((layer, left, y0 - half, right, y0 + half))
-            elif x0 == x1:
-                low, high = (y0 - e0, y1 + e1) if y0 <= y1 else (y1 - e1, y0 + e0)
-                rects.append((layer, x0 - half, low, x0 + half, high))
-            else:
-                fail(f"{net_name(statement)}: a diagonal segment on {layer}")
     return [r for r in rects if r[3] > r[1] and r[4] > r[2]]
+
+
+def wire_rect(statement, layer, width, start, end):
+    (x0, y0, e0), (x1, y1, e1) = start, end
+    half = width // 2
+    if y0 == y1:
+        left, right = (x0 - e0, x1 + e1) if x0 <= x1 else (x1 - e1, x0 + e0)
+        return (layer, left, y0 - half, right, y0 + half)
+    if x0 == x1:
+        low, high = (y0 - e0, y1 + e1) if y0 <= y1 else (y1 - e1, y0 + e0)
+        return (layer, x0 - half, low, x0 + half, high)
+    fail(f"{net_name(statement)}: a diagonal segment on {layer}")
 
 
 def read_names(path):
@@ -176,7 +194,8 @@ def hold(arguments):
     start, end = nets_match.span()
     text = text[:start] + f"NETS {len(regular)} ;\n{''.join(regular)}END NETS\n" + text[end:]
 
-    lines = [f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;" for layer, x0, y0, x1, y1 in blockages]
+    merged = merge_rects(blockages)
+    lines = [f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;" for layer, x0, y0, x1, y1 in merged]
     existing = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES\n", text, re.S | re.M)
     if existing:
         count = int(existing.group(1)) + len(lines)
@@ -187,7 +206,42 @@ def hold(arguments):
         special_match = section(text, "SPECIALNETS")
         text = text[:special_match.start()] + block + text[special_match.start():]
     Path(arguments.out).write_text(text)
-    print(f"eco_route_def: {held} routed nets held as {len(lines)} blockages, {len(changed)} changed nets to route")
+    print(f"eco_route_def: {held} routed nets held as {len(lines)} blockages ({len(blockages)} shapes), "
+          f"{len(changed)} changed nets to route")
+
+
+def merge_intervals(rects, axis):
+    """Rectangles that share their extent across the axis and overlap or
+    abut along it become one."""
+    groups = {}
+    for layer, x0, y0, x1, y1 in rects:
+        if axis == "x":
+            groups.setdefault((layer, y0, y1), []).append((x0, x1))
+        else:
+            groups.setdefault((layer, x0, x1), []).append((y0, y1))
+    out = []
+    for (layer, c0, c1), spans in groups.items():
+        spans.sort()
+        start, end = spans[0]
+        for low, high in spans[1:]:
+            if low <= end:
+                end = max(end, high)
+            else:
+                out.append((layer, start, end, c0, c1))
+                start, end = low, high
+        out.append((layer, start, end, c0, c1))
+    if axis == "x":
+        return [(layer, a, c0, b, c1) for layer, a, b, c0, c1 in out]
+    return [(layer, c0, a, c1, b) for layer, a, b, c0, c1 in out]
+
+
+def merge_rects(rects):
+    """Held wiring as few rectangles: the router checks each blockage
+    rectangle on its own, so a via pad or a wire piece that ends inside
+    another piece of the same wire shows it corners and line ends that the
+    wire does not have. Pieces on one track are joined, along the track and
+    then across it. Rectangles of different nets never touch."""
+    return merge_intervals(merge_intervals(rects, "x"), "y")
 
 
 def splice(arguments):
@@ -222,7 +276,7 @@ def splice(arguments):
 def release(arguments):
     """Routed nets whose wiring lies within 0.2 um of a violation against held
     wiring, or within 0.4 um of one between routed nets; next to a violation
-    that a kept net touches, every other net within 1.0 um."""
+    that a kept net touches, every other net within 0.6 um."""
     text = Path(arguments.def_file).read_text()
     ours = read_names(arguments.nets)
     report = Path(arguments.drc).read_text() if Path(arguments.drc).is_file() else None
@@ -245,7 +299,7 @@ def release(arguments):
     widths = layer_widths(arguments.lef)
     vias = lef_vias(arguments.lef)
     bucket = 2000
-    wide = 1000
+    wide = 600
 
     def grid_of(margins):
         grid = {}
