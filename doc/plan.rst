@@ -1146,16 +1146,27 @@ then works on the routed release 1.1 database:
 #. The changed nets lose their wiring and are routed in a session of their
    own (``flow/rse_eco1_route.sh``), from a DEF in which every other routed
    net has left the design and its wiring stands as blockages, with M2 to M6
-   for signals and M4 to M6 for clocks. The routed wiring is spliced into the
-   database's DEF, so no unchanged net is rerouted. Where the router cannot
-   clear a violation, the held nets within 0.2 um of one against held wiring,
-   or within 0.4 um of one between changed nets, join the changed nets, and
-   the next round routes them all again, up to eight rounds. Routing the
+   for signals and M4 to M6 for clocks. The blockages are the wiring merged
+   along each track: the router checks each blockage rectangle on its own,
+   and a via pad or wire piece that ends inside the same wire showed it line
+   ends and corners that the wire does not have. Each round's wiring is
+   spliced into the working DEF. Where the router cannot clear a violation,
+   the next round routes again only the nets whose wiring lies within
+   0.2 um of one against held wiring, or within 0.4 um of one between routed
+   nets, the ECO's and frozen nets alike; every other net keeps its wiring,
+   so each round works on a smaller region. The nets of hold-critical frozen
+   paths (below 10 ps at FF in release 1.1) stay held for five rounds, with
+   the other nets within 0.6 um of a violation that they touch released in
+   their place. Up to ten rounds; the last must end clean. Routing the
    changed nets in place on the routed database was tried first: the global
    router then wrote guides for every net, and the detailed router stopped on
    pins of untouched registers without an access point (DRT-1231); held nets
    kept as special nets stopped the detailed router in its net import.
-#. With extracted parasitics, setup and hold are repaired on the new logic
+#. The routed DEF is extracted in a session of its own
+   (``flow/rse_eco1_extract.tcl``): the extractor orders every net's wiring
+   anew in the database that it reads, and a DEF written after it had lost
+   the router's patch rectangles on every net.
+#. With those parasitics, setup and hold are repaired on the new logic
    only (``flow/rse_eco1_repair.tcl``). A new cell on a path below the
    35 ps setup margin at SS takes the SLVT twin of its master, which has
    the same footprint and pins, so no cell moves and no wire changes. An
@@ -1167,10 +1178,7 @@ then works on the routed release 1.1 database:
    buffering (a crash in the global router's ``getPinGridPositions``) and in
    every cell swap (a crash in the router's database callback), with
    placement parasitics as well. The delay cells are legalized, and their
-   nets are routed the same way together with every net of the first
-   routing step, from scratch. Routed alone around the held wiring of the
-   first step, they released ever more frozen nets (30 nets, then 140 with
-   177 violations, then 956).
+   nets are routed in rounds the same way around the first step's wiring.
 #. Fill goes back into the gaps, and the flow's final report extracts the
    database and writes the netlist, SPEF and GDS.
 

@@ -4,7 +4,8 @@
 # first round routes the changed nets. Each later round routes again only
 # the nets whose wiring lies next to a violation that the last round could
 # not clear, the ECO's own and held nets alike; every other net keeps its
-# wiring, so that the rounds work on ever smaller regions. The nets of
+# wiring, so that the rounds work on ever smaller regions. Frozen clock nets
+# are never routed again (their skew would change). The nets of
 # hold-critical frozen paths that the edit step lists stay held for the
 # first KEEP_ROUNDS rounds, with their neighbours released in a wider
 # margin, and may be routed again after that. The last round must end clean.

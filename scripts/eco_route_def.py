@@ -8,10 +8,11 @@ splice:  the changed nets' wiring from that session goes into the placed DEF,
          whose other nets keep their own wiring.
 release: the routed nets whose wiring lies next to a violation that the
          router could not clear are routed again in the next round; every
-         other net, the ECO's own nets included, keeps its wiring. Nets of
-         a --keep list stay held unless the ECO routed them (--ours) or
-         --release-kept is given; next to a violation that such a held net
-         touches, the other nets are released in a wider margin.
+         other net, the ECO's own nets included, keeps its wiring. Frozen
+         clock nets always stay held, and nets of a --keep list unless the
+         ECO routed them (--ours) or --release-kept is given; next to a
+         violation that such a held net touches, the other nets are
+         released in a wider margin.
 
 Held nets are not kept as special or fixed nets: the router stopped on the
 first (signal 11 in its net import) and asked for access points on the pins
@@ -315,9 +316,14 @@ def release(arguments):
 
     kept = read_names(arguments.keep) - ours if arguments.keep else set()
     routed = []
+    clocks = set()
     for statement in split_nets(section(text, "NETS").group(2)):
         if "+ ROUTED" in statement:
-            routed.append((net_name(statement), wiring_rects(statement, widths, vias)))
+            name = net_name(statement)
+            routed.append((name, wiring_rects(statement, widths, vias)))
+            # the frozen clock tree keeps its wiring, and with it its skew
+            if "+ USE CLOCK" in statement and name not in ours:
+                clocks.add(name)
     grid = grid_of(lambda index, margin: margin)
     near = set()
     refused = set()
@@ -328,7 +334,7 @@ def release(arguments):
             hits |= near_boxes(rect, grid, bucket)
         if not hits:
             continue
-        if name in kept and not arguments.release_kept:
+        if name in clocks or (name in kept and not arguments.release_kept):
             refused.add(name)
             kept_boxes |= hits
         else:
@@ -337,7 +343,7 @@ def release(arguments):
     if kept_boxes:
         wide_grid = grid_of(lambda index, margin: wide if index in kept_boxes else None)
         for name, rects in routed:
-            if name in near or name in kept:
+            if name in near or name in kept or name in clocks:
                 continue
             if any(near_boxes(rect, wide_grid, bucket) for rect in rects):
                 widened.add(name)
@@ -347,7 +353,8 @@ def release(arguments):
     Path(arguments.out).write_text("\n".join(sorted(chosen)) + "\n")
     print(f"eco_route_def: {len(violations)} violations, {against} against held wiring, {len(chosen)} nets to route again "
           f"({len(chosen & ours)} routed by the ECO before, {len(chosen - ours)} released held nets, "
-          f"{len(widened)} of them in the wider margin), {len(refused)} kept as hold-critical")
+          f"{len(widened)} of them in the wider margin), {len(refused & clocks)} frozen clock nets and "
+          f"{len(refused - clocks)} hold-critical nets kept")
 
 
 def near_boxes(rect, grid, bucket):
