@@ -64,13 +64,13 @@ proc eco1_vt_swap_setup {movable margin} {
   return $swapped
 }
 
-# Hold repair by delay cells: each endpoint below zero at FF, and each one
-# below the margin whose path runs through a new cell,
+# Hold repair by delay cells: each endpoint below the floor at FF, and each
+# one below the margin whose path runs through a new cell,
 # takes a delay cell in front of its pin, next to it, where its setup slack
 # at SS leaves room for the cell. Frozen paths that pass keep their cells.
 # The new net has no parasitics until the final extraction, which adds
 # delay, so the figure here errs towards hold.
-proc eco1_hold_cells {movable margin setup_floor master_name} {
+proc eco1_hold_cells {movable margin floor setup_floor master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -102,7 +102,9 @@ proc eco1_hold_cells {movable margin setup_floor master_name} {
         incr skipped
         continue
       }
-      if {$slack >= 0} {
+      # the pin's hold slack in the SDC's unit (ps), the worst of the corners
+      set slack_ps [expr {[get_property $pin slack_min] * 1.0}]
+      if {$slack_ps >= $floor} {
         set touched 0
         foreach path_iterm $path_iterms {
           if {[dict exists $movable [[$path_iterm getInst] getName]]} {
@@ -168,7 +170,7 @@ foreach line [eco1_read_names $::env(RSE_ECO1_CHANGES)] {
 }
 
 set swapped [eco1_vt_swap_setup $movable $::env(RSE_ECO1_SETUP_MARGIN)]
-set hold_cells [eco1_hold_cells $movable $::env(RSE_ECO1_HOLD_MARGIN) 60 HB1xp67_ASAP7_75t_L]
+set hold_cells [eco1_hold_cells $movable $::env(RSE_ECO1_HOLD_MARGIN) $::env(RSE_ECO1_HOLD_FLOOR) 60 HB1xp67_ASAP7_75t_L]
 flow_report_corners "eco1 repaired, wires of the delay cells not extracted"
 report_checks -path_delay max -corner slow -digits 1
 report_checks -path_delay min -corner fast -digits 1

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # ECO 1 routing in rounds. Each round routes a set of nets around the held
 # wiring of every other net, and its wiring goes into the working DEF. The
-# first round routes the changed nets. Each later round routes again only
+# first round routes the changed nets and the held nets whose wiring
+# touches a new cell. Shapes of a round's nets that touch held wiring count
+# as violations. Each later round routes again only
 # the nets whose wiring lies next to a violation that the last round could
 # not clear, the ECO's own and held nets alike; every other net keeps its
 # wiring, so that the rounds work on ever smaller regions. Frozen clock nets
@@ -27,8 +29,11 @@ ours=$work/${name}_ours.txt
 
 test -s "$keep" || { echo "eco1 route: $keep is missing"; exit 1; }
 cp "$placed" "$current"
-cp "$changed" "$work/${name}_nets_1.txt"
-sort -u "$changed" > "$ours"
+# held nets whose wiring touches a new cell are routed again with the changed nets
+python3 "$RSE_ROOT/scripts/eco_route_def.py" covered --def "$placed" --nets "$changed" --lef "$tech_lef" \
+  --cells "$RSE_ECO1_CHANGES" --cell-lef "$RSE_PLATFORM"/lef/asap7sc7p5t_28_{L,SL}_1x_220121a.lef \
+  --out "$work/${name}_nets_1.txt"
+sort -u "$work/${name}_nets_1.txt" > "$ours"
 for round in $(seq 1 $rounds); do
   nets=$work/${name}_nets_$round.txt
   report=$work/${name}_drc_$round.rpt
@@ -44,10 +49,15 @@ for round in $(seq 1 $rounds); do
     openroad -no_init -no_splash -threads "$RSE_THREADS" -exit "$RSE_ROOT/flow/rse_eco1_route.tcl" \
     > "$work/${name}_route_$round.log" 2>&1 || { tail -20 "$work/${name}_route_$round.log"; exit 1; }
   test -f "$report" || { echo "eco1 route: no violation report from round $round"; exit 1; }
-  violations=$(grep -c '^violation type' "$report" || true)
   python3 "$RSE_ROOT/scripts/eco_route_def.py" splice --def "$current" --routed "$work/${name}_scratch.def" \
     --nets "$nets" --out "$current.new"
   mv "$current.new" "$current"
+  # shapes that touch held wiring, which the router may leave unreported,
+  # count as violations of the round
+  python3 "$RSE_ROOT/scripts/eco_route_def.py" shorts --def "$current" --nets "$nets" --lef "$tech_lef" \
+    --out "$work/${name}_shorts_$round.rpt"
+  cat "$work/${name}_shorts_$round.rpt" >> "$report"
+  violations=$(grep -c '^violation type' "$report" || true)
   sort -u "$ours" "$nets" > "$ours.new" && mv "$ours.new" "$ours"
   echo "eco1 route: $name round $round, $(wc -l < "$nets") nets routed, $violations violations left," \
     "$(wc -l < "$ours") nets routed by the ECO so far"

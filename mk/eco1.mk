@@ -42,6 +42,9 @@ eco1-synth: eco1-src
 ECO1_FROZEN := $(BUILD)/flow/results/asap7/rse/base
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/rse/base
 ECO1_HOLD_MARGIN := 5
+# Frozen endpoints below this hold slack at FF get a delay cell too: the later
+# routing step and the delay cells' own wires moved hold by up to 1 ps
+ECO1_HOLD_FLOOR := 2
 ECO1_SETUP_MARGIN := 35
 ECO1_STAMP := $(ECO1_FLOW)/stamps/eco1.sha256
 ECO1_SCRIPTS := $(addprefix $(ROOT)/flow/,rse_eco1.tcl rse_eco1_lib.tcl rse_eco1_route.sh rse_eco1_route.tcl rse_eco1_extract.tcl \
@@ -59,7 +62,7 @@ eco1: eco1-synth
 # The stage runs again when the text of any input changes
 $(ECO1_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ echo 'margins $(ECO1_HOLD_MARGIN) $(ECO1_SETUP_MARGIN)' 'dont_use $(HOLD_DONT_USE)' && \
+	@{ echo 'margins $(ECO1_HOLD_MARGIN) $(ECO1_HOLD_FLOOR) $(ECO1_SETUP_MARGIN)' 'dont_use $(HOLD_DONT_USE)' && \
 	  sha256sum $(patsubst $(ROOT)/%,%,$(ECO1_FROZEN)/6_final.odb $(ECO1_FROZEN)/6_final.spef $(ECO1_FROZEN)/1_2_yosys.v \
 	    $(ECO1_SYNTH) $(ECO1_FROZEN)/rse_scan_chains.txt $(ECO1_SCRIPTS) $(FLOW_LIB)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
@@ -74,7 +77,7 @@ ECO1_TECH_LEF = $(KIT)/asap7/lef/asap7_tech_1x_201209.lef
 # $(call eco1_route,DEF,NETS,ROUTED): the changed nets of a DEF routed in
 # rounds around the held wiring of every other net (flow/rse_eco1_route.sh)
 define eco1_route
-	set -o pipefail; RSE_ROOT=$(ROOT) RSE_PLATFORM=$(KIT)/asap7 RSE_THREADS=$(THREADS) \
+	set -o pipefail; RSE_ROOT=$(ROOT) RSE_PLATFORM=$(KIT)/asap7 RSE_THREADS=$(THREADS) RSE_ECO1_CHANGES=$(ECO1_RESULTS)/eco1_changes.tsv \
 	  flow/rse_eco1_route.sh $(ECO1_WORK)/$(1) $(ECO1_WORK)/$(2) $(ECO1_WORK)/$(3).def $(ECO1_WORK)/$(3)_nets.txt \
 	  2>&1 | tee $(LOGS)/7_eco1_$(3).log
 endef
@@ -91,7 +94,7 @@ $(ECO1_RESULTS)/eco1.done: $(ECO1_STAMP)
 	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_routed_1.def RSE_ECO1_SPEF=$(ECO1_WORK)/eco1_routed_1.spef \
 	  $(OPENROAD_RUN) flow/rse_eco1_extract.tcl 2>&1 | tee $(LOGS)/7_eco1_extract.log
 	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_routed_1.def RSE_ECO1_SPEF=$(ECO1_WORK)/eco1_routed_1.spef \
-	  RSE_ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) RSE_ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
+	  RSE_ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) RSE_ECO1_HOLD_FLOOR=$(ECO1_HOLD_FLOOR) RSE_ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	  $(OPENROAD_RUN) flow/rse_eco1_repair.tcl 2>&1 | tee $(LOGS)/7_eco1_repair.log
 	if [ -s $(ECO1_WORK)/eco1_nets_2.txt ]; then \
 	  $(MAKE) --no-print-directory eco1-route-2 FLOW_WORK=$(FLOW_WORK); \
@@ -149,14 +152,14 @@ eco1-checks:
 .PHONY: check-eco-frozen check-eco-frozen-bad check-eco-lef check-eco-lef-bad
 
 # The stage's change list against the committed frozen table. The bad copy
-# of the list names one instance more.
+# of the list names one removed instance more.
 check-eco-frozen:
 	$(call run_check,check_eco_frozen,$(ECO1_FROZEN_CHECK) --out $(ECO1_FROZEN_TOML) --check)
 
 check-eco-frozen-bad:
 	$(call expect_fail,check_eco_frozen,\
 	  mkdir -p $(CHECKS_BAD) && cp $(ECO1_RESULTS)/eco1_changes.tsv $(CHECKS_BAD)/eco1_changes.tsv && \
-	  printf 'added\teco1_unlisted\tBUFx2_ASAP7_75t_L\tplanted\n' >> $(CHECKS_BAD)/eco1_changes.tsv && \
+	  printf 'removed\teco1_unlisted\tBUFx2_ASAP7_75t_L\tplanted\n' >> $(CHECKS_BAD)/eco1_changes.tsv && \
 	  echo "check_eco_frozen: planted: one instance more in $(CHECKS_BAD)/eco1_changes.tsv",\
 	  python3 scripts/eco_frozen_toml.py --changes $(CHECKS_BAD)/eco1_changes.tsv \
 	    --start $(patsubst $(ROOT)/%,%,$(ECO1_FROZEN))/6_final.odb --out $(ECO1_FROZEN_TOML) --check)
@@ -175,5 +178,7 @@ check-eco-lef-bad:
 .PHONY: eco1-picture
 eco1-picture: $(ECO1_RESULTS)/eco1.done
 	set -o pipefail; RSE_ECO1_ODB=$(ECO1_RESULTS)/6_final.odb RSE_ECO1_CHANGES=$(ECO1_RESULTS)/eco1_changes.tsv \
-	  RSE_ECO1_IMAGE=$(ECO1)/rse_eco1.png $(OPENROAD_RUN) flow/rse_eco1_picture.tcl 2>&1 | grep '^eco1'
-	convert $(ECO1)/rse_eco1.png -colors 64 $(ECO1)/rse_eco1_small.png
+	  RSE_ECO1_IMAGE=$(ECO1)/rse_eco1_plain.png RSE_ECO1_MARKS=$(ECO1)/rse_eco1_marks.mvg \
+	  $(OPENROAD_RUN) flow/rse_eco1_picture.tcl 2>&1 | grep '^eco1'
+	convert $(ECO1)/rse_eco1_plain.png -fill none -stroke red -strokewidth 1.5 -draw "$$(cat $(ECO1)/rse_eco1_marks.mvg)" \
+	  -colors 64 $(ECO1)/rse_eco1.png

@@ -17,11 +17,22 @@ REASON = ("ECO 1 adds the imported cones, three registers and the repair cells o
           "and removes the logic that the new cones left without loads; every other cell keeps its place")
 
 
+def excepted(kind, master):
+    """The changes that a kept kind sees: removed and resized cells move out
+    of the frozen placement, and a new register joins the clock tree. A new
+    combinational or delay cell changes neither; it counts as cells_added,
+    and the command fails an exception that matches no change."""
+    return kind in ("removed", "resized") or master.startswith(("SDF", "DFF", "ICG", "DHL", "DLL"))
+
+
 def table(changes, start, source):
     lines = [
         "# Frozen table of ECO 1, written by scripts/eco_frozen_toml.py from the",
         "# change list of the ECO stage (make eco1-frozen writes it again). Each",
-        "# excepted instance carries its kind and reason as a comment.",
+        "# excepted instance carries its kind and reason as a comment. Only the",
+        "# changes that a kept kind sees are listed: removed or resized cells and",
+        "# new registers. New combinational and delay cells are in the list of",
+        "# the stage and count as cells_added.",
         "[frozen]",
         f'start = "{start}"',
         "keep = [" + ", ".join(f'"{k}"' for k in KEEP) + "]",
@@ -29,6 +40,8 @@ def table(changes, start, source):
         "except = [",
     ]
     for kind, name, master, reason in changes:
+        if not excepted(kind, master):
+            continue
         escaped = name.replace("\\", "\\\\").replace('"', '\\"')
         lines.append(f'  "{escaped}",  # {kind} {master}: {reason}')
     lines.append("]")

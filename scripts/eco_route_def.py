@@ -14,11 +14,21 @@ release: the routed nets whose wiring lies next to a violation that the
          violation that such a held net touches, the other nets are
          released in a wider margin.
 
+covered: held nets whose M1 or M2 wiring touches a shape of a new cell
+         (its pins and obstructions from the cell LEF) join the changed
+         nets, since the legalizer places new cells on sites that held
+         wiring may cross.
+shorts:  shapes of a round's nets that touch held wiring of another net, as
+         violations in the router's report format. The router passed a via
+         whose pad lay on a held wire without reporting it.
+
 Held nets are not kept as special or fixed nets: the router stopped on the
 first (signal 11 in its net import) and asked for access points on the pins
 of the second (DRT-1231).
 
 Usage:
+  eco_route_def.py covered --def PLACED.def --nets CHANGED.txt --lef TECH.lef --cells CHANGES.tsv --cell-lef CELLS.lef... --out NETS.txt
+  eco_route_def.py shorts --def ROUTED.def --nets ROUND.txt --lef TECH.lef --out SHORTS.rpt
   eco_route_def.py hold --def PLACED.def --nets CHANGED.txt --lef TECH.lef --out HELD.def
   eco_route_def.py splice --def PLACED.def --routed ROUTED.def --nets CHANGED.txt --out FINAL.def
   eco_route_def.py release --def ROUTED.def --nets OURS.txt --lef TECH.lef --drc ROUTE.rpt [--keep NETS.txt [--release-kept]] --out NEXT.txt
@@ -357,6 +367,144 @@ def release(arguments):
           f"{len(refused - clocks)} hold-critical nets kept")
 
 
+def grid_index(rects, bucket=2000):
+    grid = {}
+    for index, (layer, x0, y0, x1, y1) in enumerate(rects):
+        for bx in range(x0 // bucket, x1 // bucket + 1):
+            for by in range(y0 // bucket, y1 // bucket + 1):
+                grid.setdefault((layer, bx, by), []).append(index)
+    return grid
+
+
+def touching(rect, rects, grid, bucket=2000):
+    """Indices of the rectangles that overlap or abut a rectangle."""
+    layer, x0, y0, x1, y1 = rect
+    hits = set()
+    for bx in range(x0 // bucket, x1 // bucket + 1):
+        for by in range(y0 // bucket, y1 // bucket + 1):
+            for index in grid.get((layer, bx, by), ()):
+                _, a0, b0, a1, b1 = rects[index]
+                if x0 <= a1 and x1 >= a0 and y0 <= b1 and y1 >= b0:
+                    hits.add(index)
+    return hits
+
+
+def cell_shapes(paths, layers):
+    """Pin and obstruction rectangles of each macro on the given layers, in
+    database units, with the macro's size."""
+    macros = {}
+    for path in paths:
+        for match in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1", Path(path).read_text(), re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+            if not size:
+                fail(f"macro {match.group(1)} has no SIZE")
+            rects = []
+            layer = None
+            for line in body.splitlines():
+                fields = line.replace(";", " ").split()
+                if fields[:1] == ["LAYER"]:
+                    layer = fields[1]
+                elif fields[:1] == ["RECT"] and layer in layers:
+                    rects.append((layer, *[round(float(v) * 1000) for v in fields[1:5]]))
+            macros[match.group(1)] = (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000), rects)
+    if not macros:
+        fail("no macro in the cell LEFs")
+    return macros
+
+
+def place_rect(rect, x, y, orient, width, height):
+    layer, x0, y0, x1, y1 = rect
+    if orient in ("S", "FN"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("S", "FS"):
+        y0, y1 = height - y1, height - y0
+    if orient not in ("N", "S", "FN", "FS"):
+        fail(f"orientation {orient} is not handled")
+    return (layer, x + x0, y + y0, x + x1, y + y1)
+
+
+def covered(arguments):
+    text = Path(arguments.def_file).read_text()
+    changed = read_names(arguments.nets)
+    added = set()
+    for number, line in enumerate(Path(arguments.cells).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if line.startswith("#") or not line.strip():
+            continue
+        if len(fields) != 4:
+            fail(f"line {number} of {arguments.cells} is not read")
+        if fields[0] == "added":
+            added.add(fields[1])
+    if not added:
+        fail(f"{arguments.cells} names no added cell")
+    macros = cell_shapes(arguments.cell_lef, {"M1", "M2"})
+    shapes = []
+    found = set()
+    components = section(text, "COMPONENTS").group(2)
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", components, re.M):
+        name = match.group(1).replace("\\", "")
+        if name not in added:
+            continue
+        found.add(name)
+        if match.group(2) not in macros:
+            fail(f"{name}: master {match.group(2)} is not in the cell LEFs")
+        width, height, rects = macros[match.group(2)]
+        x, y = int(match.group(3)), int(match.group(4))
+        shapes.extend(place_rect(rect, x, y, match.group(5), width, height) for rect in rects)
+    if found != added:
+        fail(f"added cells not placed in {arguments.def_file}: {sorted(added - found)[:5]}")
+    grid = grid_index(shapes)
+    widths = layer_widths(arguments.lef)
+    vias = lef_vias(arguments.lef)
+    more = set()
+    for statement in split_nets(section(text, "NETS").group(2)):
+        name = net_name(statement)
+        if name in changed or "+ ROUTED" not in statement:
+            continue
+        # a net that connects to a new cell was routed with it in place
+        head = statement.partition("+")[0]
+        if any(inst.replace("\\", "") in added for inst, _ in re.findall(r"\( (\S+) (\S+) \)", head)):
+            continue
+        if any(touching(rect, shapes, grid) for rect in wiring_rects(statement, widths, vias) if rect[0] in ("M1", "M2")):
+            more.add(name)
+    Path(arguments.out).write_text("\n".join(sorted(changed | more)) + "\n")
+    print(f"eco_route_def: {len(added)} new cells, {len(more)} held nets whose wiring touches one join "
+          f"the {len(changed)} changed nets" + (f": {', '.join(sorted(more)[:8])}" if more else ""))
+
+
+def shorts(arguments):
+    text = Path(arguments.def_file).read_text()
+    routed = read_names(arguments.nets)
+    widths = layer_widths(arguments.lef)
+    vias = lef_vias(arguments.lef)
+    statements = split_nets(section(text, "NETS").group(2))
+    ours = []
+    owner = []
+    for statement in statements:
+        name = net_name(statement)
+        if name in routed and "+ ROUTED" in statement:
+            for rect in wiring_rects(statement, widths, vias):
+                ours.append(rect)
+                owner.append(name)
+    grid = grid_index(ours)
+    lines = []
+    for statement in statements:
+        name = net_name(statement)
+        if name in routed or "+ ROUTED" not in statement:
+            continue
+        for rect in wiring_rects(statement, widths, vias):
+            for index in sorted(touching(rect, ours, grid)):
+                layer, x0, y0, x1, y1 = rect
+                _, a0, b0, a1, b1 = ours[index]
+                box = (max(x0, a0), max(y0, b0), min(x1, a1), min(y1, b1))
+                lines.append(f"violation type: Short\n\tsrcs: net:{owner[index]} obstruction: \n"
+                             f"\tbbox = ({box[0] / 1000:.4f}, {box[1] / 1000:.4f}) - ({box[2] / 1000:.4f}, {box[3] / 1000:.4f}) "
+                             f"on Layer {layer}\n")
+    Path(arguments.out).write_text("".join(lines))
+    print(f"eco_route_def: {len(lines)} shapes of the round's nets touch held wiring")
+
+
 def near_boxes(rect, grid, bucket):
     """Indices of the violation boxes that a wiring rectangle overlaps."""
     _, x0, y0, x1, y1 = rect
@@ -371,7 +519,9 @@ def near_boxes(rect, grid, bucket):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["hold", "splice", "release"])
+    parser.add_argument("step", choices=["hold", "splice", "release", "covered", "shorts"])
+    parser.add_argument("--cells", help="covered: the stage's change list")
+    parser.add_argument("--cell-lef", nargs="+", help="covered: LEFs of the cells")
     parser.add_argument("--drc")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--nets", required=True)
@@ -381,7 +531,15 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    if arguments.step == "release":
+    if arguments.step in ("covered", "shorts") and not arguments.lef:
+        fail(f"{arguments.step} needs --lef")
+    if arguments.step == "covered":
+        if not arguments.cells or not arguments.cell_lef:
+            fail("covered needs --cells and --cell-lef")
+        covered(arguments)
+    elif arguments.step == "shorts":
+        shorts(arguments)
+    elif arguments.step == "release":
         if not arguments.lef or not arguments.drc:
             fail("release needs --lef and --drc")
         release(arguments)
