@@ -1156,8 +1156,12 @@ then works on the routed release 1.1 database:
    nets, the ECO's and frozen nets alike; every other net keeps its wiring,
    so each round works on a smaller region. The nets of hold-critical frozen
    paths (below 10 ps at FF in release 1.1) stay held for five rounds, with
-   the other nets within 0.6 um of a violation that they touch released in
-   their place. Up to ten rounds; the last must end clean. Routing the
+   the other nets within 0.4 um of a violation that they touch released in
+   their place. Frozen clock nets are never routed again, so that the
+   tree's skew stays as it was. Held nets whose M1 or M2 wiring touches a
+   new cell's pins or obstructions are routed with the changed nets, and
+   any shape of a round's nets that touches held wiring counts as a
+   violation, since the router left such shorts unreported. Up to ten rounds; the last must end clean. Routing the
    changed nets in place on the routed database was tried first: the global
    router then wrote guides for every net, and the detailed router stopped on
    pins of untouched registers without an access point (DRT-1231); held nets
@@ -1170,8 +1174,8 @@ then works on the routed release 1.1 database:
    only (``flow/rse_eco1_repair.tcl``). A new cell on a path below the
    35 ps setup margin at SS takes the SLVT twin of its master, which has
    the same footprint and pins, so no cell moves and no wire changes. An
-   endpoint below zero at FF, or below the 5 ps hold margin on a path
-   through a new cell, gets a delay cell (``HB1xp67``) in front of its pin
+   endpoint below 1 ps at FF (release 1.1 had 1.1 ps at least), or below
+   the 5 ps hold margin on a path through a new cell, gets a delay cell (``HB1xp67``) in front of its pin
    where its setup slack leaves 60 ps. Frozen paths that pass keep their
    cells. The resizer's ``repair_timing`` was tried first and stopped on
    this database, which has detailed wiring and no global routing: in its

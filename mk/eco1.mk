@@ -42,9 +42,10 @@ eco1-synth: eco1-src
 ECO1_FROZEN := $(BUILD)/flow/results/asap7/rse/base
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/rse/base
 ECO1_HOLD_MARGIN := 5
-# Frozen endpoints below this hold slack at FF get a delay cell too: the later
-# routing step and the delay cells' own wires moved hold by up to 1 ps
-ECO1_HOLD_FLOOR := 2
+# Frozen endpoints below this hold slack at FF (release 1.1 had 1.1 ps at
+# least) get a delay cell too: the second routing step and the delay cells'
+# own wires moved hold by up to 1 ps
+ECO1_HOLD_FLOOR := 1
 ECO1_SETUP_MARGIN := 35
 ECO1_STAMP := $(ECO1_FLOW)/stamps/eco1.sha256
 ECO1_SCRIPTS := $(addprefix $(ROOT)/flow/,rse_eco1.tcl rse_eco1_lib.tcl rse_eco1_route.sh rse_eco1_route.tcl rse_eco1_extract.tcl \

@@ -287,7 +287,7 @@ def splice(arguments):
 def release(arguments):
     """Routed nets whose wiring lies within 0.2 um of a violation against held
     wiring, or within 0.4 um of one between routed nets; next to a violation
-    that a kept net touches, every other net within 0.6 um."""
+    that a kept net touches, every other net within 0.4 um."""
     text = Path(arguments.def_file).read_text()
     ours = read_names(arguments.nets)
     report = Path(arguments.drc).read_text() if Path(arguments.drc).is_file() else None
@@ -310,7 +310,7 @@ def release(arguments):
     widths = layer_widths(arguments.lef)
     vias = lef_vias(arguments.lef)
     bucket = 2000
-    wide = 600
+    wide = 400
 
     def grid_of(margins):
         grid = {}
