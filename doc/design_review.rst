@@ -414,9 +414,10 @@ checks are run by ``make eco1-signoff`` on the ECO's database (plan, ECO 1).
        gives new cells the SLVT twin of their master (same footprint) and
        adds delay cells, and every frozen cell is locked while new cells are
        legalized.
-     - ``frozen`` of the ECO's sign-off with the goal ``cells_moved`` of 0.
-       ``check_eco_frozen`` compares the stage's list with the committed
-       table.
+     - ``frozen`` of the ECO's sign-off with the goal ``cells_moved`` of 0
+       (passed on attempt 8 of run eco1-1: 535 added, 390 removed, 0
+       resized, 0 moved). ``check_eco_frozen`` compares the stage's list
+       with the committed table.
    * - E4
      - A new net, or an unchanged net that the router could not keep, takes
        an M7 segment on a free track. The abstract draws M7 obstructions as
@@ -425,7 +426,10 @@ checks are run by ``make eco1-signoff`` on the ECO's database (plan, ECO 1).
      - The changed nets are routed on M2 to M6, clocks on M4 to M6, so no
        new wiring reaches M7, and every other net keeps its wiring. The
        ECO's abstract is compared with release 1.1's.
-     - ``check_eco_lef`` in ``make eco1-signoff``.
+     - ``check_eco_lef`` in ``make eco1-signoff``. On attempt 7 of run
+       eco1-1 it failed: no new M7 shape, but 9 M7 obstructions gone,
+       the pins in another order and the lower layers' obstructions
+       changed with the wiring (open, README Status).
    * - E5
      - The hold-repair target of release 1.1 is a project check
        (``check_release_targets``), which the ECO's list of checks left out,

@@ -10,10 +10,17 @@ hand-off check passed, and all fifteen hand-off views had the checksums of
 the README's Release 1.1 section. That run's ECO part, from the scripts of
 bd59433, was stopped and is not counted here.
 
+Run signoff-h1 is the same command from a clean clone of commit 615afa8
+with an empty build folder and HOME: its release part gave ``SIGNOFF PASS
+rse: 28 passed`` again, every project check and hand-off check passed, and
+all fifteen views had the checksums of the README's Release 1.1 section. Its
+ECO part was stopped in its first routing round, since the scripts changed.
+
 Attempts
 --------
 
-Each attempt is the same stage from the same database and the same patched
+Each attempt is the same stage from the same database and the same
+patched
 synthesis (134 changed compare points, 494 cone cells, 3 registers). The
 edit step gives the same result each time: 497 cells added, 390 removed by
 the sweep, 38,779 fill cells taken out around the new cells, the three
@@ -112,20 +119,152 @@ registers stitched into chain 7 (``fab_clk``, 315 flops) and chain 0
    stood at 10 to 15 over the next eight; it was stopped there, so this
    attempt has no routed database, and its repair step did not run.
 
-Cause and next step
--------------------
+5. Main checkout, with its own rebuild of release 1.1 (``make final
+   THREADS=8`` at commit a52b847, whose edit step gave the same figures as
+   before), commit 615afa8: the rounds keep the wiring of every net that routed clean and
+   route again only the nets next to a violation. The first routing stood
+   at 131, 36 and 19 violations over three rounds, nearly all line-end
+   keep-out and corner spacing on M2 against held wiring, and was stopped.
+   The cause lay in the held wiring: each wire piece and via pad was its
+   own blockage rectangle, and the router checks each rectangle on its own,
+   so a via pad inside a straight wire showed it a line end and corners
+   that the wire does not have (one such corner next to ``eco1_net_473``
+   stayed from the first round to the third). Commit 5ed7b41 merges the
+   pieces along each track (1,401,836 shapes held as 742,949 rectangles):
+   the first routing then ended clean in three rounds (746 nets with 83
+   violations, 521 with 1, 16 with 0; 1,098 nets). The same commit found
+   two faults in the steps after it. The repair step's extraction ordered
+   every net's wiring anew, and the DEF written after it had lost the
+   router's patch rectangles on every net; extraction now runs in a
+   session of its own. And wiring that ``write_def`` gives with vias inside
+   a path was read on the path's first layer; it is now read layer by
+   layer.
 
-Each round routes every changed net again from scratch, so the nets that
-had routed clean in one round make new violations elsewhere in the next,
-and the count stays near ten while the set of nets grows by 15 to 50 a
-round. The next change keeps the wiring of each changed net that lies
-clear of the last round's violations, holding it like the frozen wiring,
-and routes again only the nets near them, so that each round works on a
-smaller region. The hold-critical nets stay held.
+   Extracted, FF hold was -9.7 ps on the scan path from
+   ``u_array.g_hash[3].g_gen[1].u_part.wq_bit[3]`` to ``wq_word[6]/SI``,
+   whose net kept its wiring: the capture clock came 47 ps after the
+   launch clock, since the rounds had released 18 frozen clock nets next
+   to violations and routed them again. Commit 263b946 never releases a
+   frozen clock net.
 
-Not run in any attempt: ``signoff run signoff/rse_eco1.toml`` on an ECO
-database, the ECO's project checks, hand-off views and LEF comparison,
-``--record`` for ``rse_eco1`` and ``--release``. Every timing figure above
-is from the stage's own OpenROAD session with the extraction rules of the
-flow, not from sign-off, and every figure through a register file is an
-estimate (typical-only views).
+6. Commit 263b946, ``make eco1 THREADS=8``. The first complete ECO
+   database:
+
+   ============================  =======================================
+   Step                          Result
+   ============================  =======================================
+   Edit                          497 added, 390 removed, as before
+   First routing                 746 nets, 83 violations; 607, 1; 31, 0
+                                 (1,174 nets, 25 frozen clock nets kept)
+   Extracted, own session        SS setup -108.5 ps, FF hold -3.5 ps
+   Setup repair                  38 new cells to SLVT, SS +33.2 ps
+   Hold repair                   32 delay cells, FF 0.0 ps before their
+                                 wires
+   Second routing                64 nets, 1 violation; 31, 0 (93 nets)
+   Fill                          40,212 fill cells
+   ============================  =======================================
+
+   ``make eco1-signoff`` then ran ``signoff run signoff/rse_eco1.toml`` on
+   it. Every check passed except four:
+
+   - ``slack``: FF hold -0.36 ps in ``func`` and ``shift``, five endpoints
+     with 0.94 ps in all, worst from ``u_epoch.epoch[15]`` to
+     ``u_cdc.snapshot_bundle[16]/D``, a frozen path that the stage's own
+     timing had at zero or above.
+   - ``frozen``: 526 exceptions matched no change. The command counts a
+     new cell as a change only where a kept kind sees it: a removed cell
+     (placement, 390) and a new register (clock tree, 3).
+   - ``lvs`` and ``routing``: four shorts on M2. Two frozen nets
+     (``_14191_``, ``_11081_``) kept wiring that crosses the M2 shapes of
+     the new registers ``u_cdc.core_ctrl[2]`` and
+     ``u_cdc.config_bundle[34]``, which the legalizer had put on free
+     sites under it. Two ECO nets (``net3893``, ``net4778``) end in a via
+     whose M2 pad lies on a held wire of ``net294`` and of
+     ``clknet_leaf_22_core_clk_regs``; the router did not report either.
+     All four held nets touch a new register's shapes.
+
+   Commit 0b1f7ca: held nets whose M1 or M2 wiring touches a new cell's
+   pins or obstructions (from the cell LEF) are routed with the changed
+   nets (these four in the first routing); after each round, any shape of
+   the round's nets that touches held wiring counts as a violation; frozen
+   endpoints below 2 ps of hold at FF get a delay cell as well; and the
+   frozen table lists only removed cells and new registers.
+
+7. Commit 0b1f7ca, ``make eco1 THREADS=8``, then ``make eco1-frozen`` and
+   ``make eco1-signoff THREADS=8``:
+
+   ============================  =======================================
+   Step                          Result
+   ============================  =======================================
+   First routing                 750 nets (the changed nets and the four
+                                 held nets on new registers), 137
+                                 violations (83 from the router, 54
+                                 shapes on held wiring); 682, 1; 31, 0
+                                 (1,234 nets)
+   Extracted, own session        SS setup -112.2 ps, FF hold -2.4 ps
+   Setup repair                  38 new cells to SLVT, SS +31.3 ps
+   Hold repair                   96 delay cells (floor 2 ps)
+   Second routing                187 nets, 0 violations in one round
+   ============================  =======================================
+
+   ``signoff run signoff/rse_eco1.toml``: ``SIGNOFF FAIL rse_eco1: 28
+   passed; failed: goals, record``. Every check of the layout passed:
+   slack (SS setup +31.3 ps, FF hold +2.0 ps), frozen, lvs, routing, drc,
+   equiv, crossings, clocks, gatesim, bench and mutants among them. The
+   command's figures: ``cells_added`` 593, ``cells_removed`` 390,
+   ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 1,741, cell
+   area 5,231.4 um2, clock power 3.85 mW, power outside the register files
+   16.41 mW (an estimate, as the register files' views are typical only),
+   M7 wire 742.3 um. ``goals`` failed on ``nets_rerouted`` (1,741, at most
+   1,650), and ``record`` stops since ``runs/signoff.csv`` has no
+   ``rse_eco1`` row yet.
+
+   The floor of 2 ps gave delay cells to frozen paths that release 1.1
+   signed off at 1.1 to 2 ps, 64 more than attempt 6 (32 delay cells,
+   1,591 nets rerouted). Commit 47b76af sets the floor at 1 ps, under
+   release 1.1's least slack, and the wider release margin next to kept
+   nets at 0.4 um.
+
+8. The clean clone of run signoff-h1, brought to commit 47b76af by ``git
+   pull`` (release stages kept by their content stamps, since no frozen
+   input changed), ``make eco1 THREADS=8``, ``make eco1-frozen``, then
+   ``signoff run signoff/rse_eco1.toml -j 8 --record`` and ``make
+   eco1-checks THREADS=8``:
+
+   ============================  =======================================
+   Step                          Result
+   ============================  =======================================
+   First routing                 750 nets, 137 violations; 514, 1; 11, 0
+                                 (1,094 nets)
+   Setup repair                  38 new cells to SLVT, SS +31.3 ps
+   Hold repair                   38 delay cells (floor 1 ps)
+   Second routing                76 nets, 0 violations in one round
+   ============================  =======================================
+
+   ``SIGNOFF PASS rse_eco1: 28 passed; not applicable: lock, antenna,
+   rebuilt, levels, faults, record``. The record check wrote the run's 19
+   figures to ``runs/signoff.csv`` (the first ``rse_eco1`` rows) and
+   compared none; the lock check found no locked limits in that clone's
+   folder. The command's figures against the targets of ECO 1:
+
+   ============================  ============  ==============
+   Figure                        Attempt 8     Target
+   ============================  ============  ==============
+   ``cells_moved``               0             0
+   ``cells_added``               535           650
+   ``cells_removed``             390
+   ``cells_resized``             0
+   ``nets_rerouted``             1,523         1,650
+   SS setup                      +31.3 ps      +20 ps
+   FF hold                       +1.0 ps       0
+   Cell area                     5,228.0 um2   5,400 um2
+   Clock power                   3.85 mW       4.0 mW
+   Power outside register files  16.41 mW      16.5 mW (estimate)
+   ============================  ============  ==============
+
+Not run in any attempt: ``signoff run signoff/rse_eco1.toml --release``,
+and ``make signoff`` from a clean checkout of the ECO's last commit in one
+piece. The stage's own timing figures (routing rounds, repair) come from its
+OpenROAD session with the extraction rules of the flow; the figures of
+attempts 6 to 8 marked as sign-off's come from the command. Every figure
+through a register file is an estimate (typical-only views).

@@ -188,13 +188,21 @@ cells without macros, taps or fill.
      - 0
      - 5,217
    * - `eco1-1 <eco1-1.rst>`_
-     - ECO 1 stage on the release 1.1 database of signoff-g1, four attempts, none completed; no sign-off run
-     - +35.2 after repair in attempts 2 and 3 (stage's own extraction)
+     - ECO 1 stage on the release 1.1 database, eight attempts; attempt 8 (47b76af) SIGNOFF PASS rse_eco1 with --record
+     - +31.3 (attempt 8, sign-off)
      - 0
-     - +0.1 (FF, attempts 2 and 3, stage's own extraction)
-     - n/a
-     - attempt 4: 10 left after seven routing rounds
-     - n/a
+     - +1.0 (FF, attempt 8, sign-off)
+     - n/a (no global routing)
+     - 0 (attempt 8, sign-off's drc and routing)
+     - 5,228
+   * - `signoff-h1 <eco1-1.rst>`_
+     - release 1.1 rebuilt by make signoff from a clean clone of 615afa8 (SIGNOFF PASS, fifteen checksums equal); ECO part stopped
+     - +53.1
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 5,217
    * - `signoff-g1 <eco1-1.rst>`_
      - release 1.1 rebuilt by make signoff from a clean clone of bd59433 (SIGNOFF PASS, fifteen checksums equal)
      - +53.1

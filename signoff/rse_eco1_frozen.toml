@@ -1,6 +1,9 @@
 # Frozen table of ECO 1, written by scripts/eco_frozen_toml.py from the
 # change list of the ECO stage (make eco1-frozen writes it again). Each
-# excepted instance carries its kind and reason as a comment.
+# excepted instance carries its kind and reason as a comment. Only the
+# changes that a kept kind sees are listed: removed or resized cells and
+# new registers. New combinational and delay cells are in the list of
+# the stage and count as cells_added.
 [frozen]
 start = "build/flow/results/asap7/rse/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -9,500 +12,6 @@ except = [
   "u_ahb.ctrl[2]$_SDFFE_PN0P_",  # added SDFHx1_ASAP7_75t_L: new register of ECO 1, clock and scan as u_ahb.ctrl[0]$_SDFFE_PN1P_
   "u_cdc.config_bundle[34]$_DFF_P_",  # added SDFHx1_ASAP7_75t_L: new register of ECO 1, clock and scan as u_cdc.config_bundle[30]$_DFF_P_
   "u_cdc.core_ctrl[2]$_SDFFE_PN0P_",  # added SDFHx1_ASAP7_75t_L: new register of ECO 1, clock and scan as u_cdc.core_ctrl[0]$_SDFFE_PN1P_
-  "eco1_cell_0",  # added NAND2x1_ASAP7_75t_L: cone cell _25729_ of the patched netlist
-  "eco1_cell_1",  # added OAI21x1_ASAP7_75t_L: cone cell _25730_ of the patched netlist
-  "eco1_cell_2",  # added BUFx2_ASAP7_75t_L: cone cell _25731_ of the patched netlist
-  "eco1_cell_3",  # added BUFx2_ASAP7_75t_L: cone cell _25732_ of the patched netlist
-  "eco1_cell_4",  # added INVx1_ASAP7_75t_L: cone cell _25736_ of the patched netlist
-  "eco1_cell_5",  # added BUFx6f_ASAP7_75t_L: cone cell _25739_ of the patched netlist
-  "eco1_cell_6",  # added OA21x2_ASAP7_75t_L: cone cell _25740_ of the patched netlist
-  "eco1_cell_7",  # added BUFx3_ASAP7_75t_L: cone cell _25741_ of the patched netlist
-  "eco1_cell_8",  # added INVx1_ASAP7_75t_L: cone cell _25742_ of the patched netlist
-  "eco1_cell_9",  # added BUFx2_ASAP7_75t_L: cone cell _26006_ of the patched netlist
-  "eco1_cell_10",  # added BUFx2_ASAP7_75t_L: cone cell _30275_ of the patched netlist
-  "eco1_cell_11",  # added INVx1_ASAP7_75t_L: cone cell _30304_ of the patched netlist
-  "eco1_cell_12",  # added BUFx2_ASAP7_75t_L: cone cell _31059_ of the patched netlist
-  "eco1_cell_13",  # added AND2x2_ASAP7_75t_L: cone cell _31060_ of the patched netlist
-  "eco1_cell_14",  # added AND4x1_ASAP7_75t_L: cone cell _31061_ of the patched netlist
-  "eco1_cell_15",  # added AND3x1_ASAP7_75t_L: cone cell _31062_ of the patched netlist
-  "eco1_cell_16",  # added AND3x1_ASAP7_75t_L: cone cell _31063_ of the patched netlist
-  "eco1_cell_17",  # added INVx1_ASAP7_75t_L: cone cell _31065_ of the patched netlist
-  "eco1_cell_18",  # added INVx1_ASAP7_75t_L: cone cell _31067_ of the patched netlist
-  "eco1_cell_19",  # added BUFx2_ASAP7_75t_L: cone cell _31068_ of the patched netlist
-  "eco1_cell_20",  # added NAND2x1_ASAP7_75t_L: cone cell _31069_ of the patched netlist
-  "eco1_cell_21",  # added OR3x1_ASAP7_75t_L: cone cell _31070_ of the patched netlist
-  "eco1_cell_22",  # added BUFx2_ASAP7_75t_L: cone cell _31071_ of the patched netlist
-  "eco1_cell_23",  # added INVx1_ASAP7_75t_L: cone cell _31073_ of the patched netlist
-  "eco1_cell_24",  # added NAND2x1_ASAP7_75t_L: cone cell _31074_ of the patched netlist
-  "eco1_cell_25",  # added OR2x2_ASAP7_75t_L: cone cell _31075_ of the patched netlist
-  "eco1_cell_26",  # added NOR2x1_ASAP7_75t_L: cone cell _31076_ of the patched netlist
-  "eco1_cell_27",  # added INVx1_ASAP7_75t_L: cone cell _31077_ of the patched netlist
-  "eco1_cell_28",  # added OR3x1_ASAP7_75t_L: cone cell _31078_ of the patched netlist
-  "eco1_cell_29",  # added BUFx2_ASAP7_75t_L: cone cell _31079_ of the patched netlist
-  "eco1_cell_30",  # added OR3x1_ASAP7_75t_L: cone cell _31082_ of the patched netlist
-  "eco1_cell_31",  # added BUFx2_ASAP7_75t_L: cone cell _31083_ of the patched netlist
-  "eco1_cell_32",  # added OR4x1_ASAP7_75t_L: cone cell _31085_ of the patched netlist
-  "eco1_cell_33",  # added BUFx2_ASAP7_75t_L: cone cell _31086_ of the patched netlist
-  "eco1_cell_34",  # added BUFx2_ASAP7_75t_L: cone cell _31089_ of the patched netlist
-  "eco1_cell_35",  # added BUFx2_ASAP7_75t_L: cone cell _31229_ of the patched netlist
-  "eco1_cell_36",  # added BUFx2_ASAP7_75t_L: cone cell _31230_ of the patched netlist
-  "eco1_cell_37",  # added BUFx2_ASAP7_75t_L: cone cell _31232_ of the patched netlist
-  "eco1_cell_38",  # added BUFx2_ASAP7_75t_L: cone cell _31233_ of the patched netlist
-  "eco1_cell_39",  # added BUFx2_ASAP7_75t_L: cone cell _31239_ of the patched netlist
-  "eco1_cell_40",  # added INVx1_ASAP7_75t_L: cone cell _31259_ of the patched netlist
-  "eco1_cell_41",  # added OR2x2_ASAP7_75t_L: cone cell _31260_ of the patched netlist
-  "eco1_cell_42",  # added OR4x1_ASAP7_75t_L: cone cell _31261_ of the patched netlist
-  "eco1_cell_43",  # added BUFx2_ASAP7_75t_L: cone cell _31262_ of the patched netlist
-  "eco1_cell_44",  # added OR3x1_ASAP7_75t_L: cone cell _31263_ of the patched netlist
-  "eco1_cell_45",  # added BUFx2_ASAP7_75t_L: cone cell _31264_ of the patched netlist
-  "eco1_cell_46",  # added OR4x1_ASAP7_75t_L: cone cell _31265_ of the patched netlist
-  "eco1_cell_47",  # added BUFx2_ASAP7_75t_L: cone cell _31266_ of the patched netlist
-  "eco1_cell_48",  # added NAND2x1_ASAP7_75t_L: cone cell _31271_ of the patched netlist
-  "eco1_cell_49",  # added OAI22x1_ASAP7_75t_L: cone cell _31365_ of the patched netlist
-  "eco1_cell_50",  # added OAI22x1_ASAP7_75t_L: cone cell _31366_ of the patched netlist
-  "eco1_cell_51",  # added OA21x2_ASAP7_75t_L: cone cell _31367_ of the patched netlist
-  "eco1_cell_52",  # added OA222x2_ASAP7_75t_L: cone cell _31368_ of the patched netlist
-  "eco1_cell_53",  # added INVx1_ASAP7_75t_L: cone cell _31369_ of the patched netlist
-  "eco1_cell_54",  # added OR3x1_ASAP7_75t_L: cone cell _31370_ of the patched netlist
-  "eco1_cell_55",  # added OAI22x1_ASAP7_75t_L: cone cell _31371_ of the patched netlist
-  "eco1_cell_56",  # added OR3x1_ASAP7_75t_L: cone cell _31372_ of the patched netlist
-  "eco1_cell_57",  # added BUFx2_ASAP7_75t_L: cone cell _37147_ of the patched netlist
-  "eco1_cell_58",  # added OA21x2_ASAP7_75t_L: cone cell _37149_ of the patched netlist
-  "eco1_cell_59",  # added BUFx2_ASAP7_75t_L: cone cell _37157_ of the patched netlist
-  "eco1_cell_60",  # added BUFx2_ASAP7_75t_L: cone cell _37166_ of the patched netlist
-  "eco1_cell_61",  # added BUFx2_ASAP7_75t_L: cone cell _37206_ of the patched netlist
-  "eco1_cell_62",  # added BUFx2_ASAP7_75t_L: cone cell _37214_ of the patched netlist
-  "eco1_cell_63",  # added INVx1_ASAP7_75t_L: cone cell _37223_ of the patched netlist
-  "eco1_cell_64",  # added NAND2x1_ASAP7_75t_L: cone cell _37224_ of the patched netlist
-  "eco1_cell_65",  # added NAND2x1_ASAP7_75t_L: cone cell _37225_ of the patched netlist
-  "eco1_cell_66",  # added MAJx2_ASAP7_75t_L: cone cell _37226_ of the patched netlist
-  "eco1_cell_67",  # added OA21x2_ASAP7_75t_L: cone cell _37227_ of the patched netlist
-  "eco1_cell_68",  # added OA22x2_ASAP7_75t_L: cone cell _37228_ of the patched netlist
-  "eco1_cell_69",  # added OR4x1_ASAP7_75t_L: cone cell _37229_ of the patched netlist
-  "eco1_cell_70",  # added OR3x1_ASAP7_75t_L: cone cell _37230_ of the patched netlist
-  "eco1_cell_71",  # added OR5x1_ASAP7_75t_L: cone cell _37231_ of the patched netlist
-  "eco1_cell_72",  # added BUFx2_ASAP7_75t_L: cone cell _37232_ of the patched netlist
-  "eco1_cell_73",  # added OR4x1_ASAP7_75t_L: cone cell _37233_ of the patched netlist
-  "eco1_cell_74",  # added OR5x1_ASAP7_75t_L: cone cell _37234_ of the patched netlist
-  "eco1_cell_75",  # added OR4x1_ASAP7_75t_L: cone cell _37235_ of the patched netlist
-  "eco1_cell_76",  # added OR4x1_ASAP7_75t_L: cone cell _37236_ of the patched netlist
-  "eco1_cell_77",  # added OR4x1_ASAP7_75t_L: cone cell _37237_ of the patched netlist
-  "eco1_cell_78",  # added OR2x2_ASAP7_75t_L: cone cell _37238_ of the patched netlist
-  "eco1_cell_79",  # added OR4x1_ASAP7_75t_L: cone cell _37239_ of the patched netlist
-  "eco1_cell_80",  # added OR4x1_ASAP7_75t_L: cone cell _37240_ of the patched netlist
-  "eco1_cell_81",  # added OR3x1_ASAP7_75t_L: cone cell _37241_ of the patched netlist
-  "eco1_cell_82",  # added OR3x1_ASAP7_75t_L: cone cell _37242_ of the patched netlist
-  "eco1_cell_83",  # added OR4x1_ASAP7_75t_L: cone cell _37243_ of the patched netlist
-  "eco1_cell_84",  # added OR3x1_ASAP7_75t_L: cone cell _37244_ of the patched netlist
-  "eco1_cell_85",  # added OR4x1_ASAP7_75t_L: cone cell _37245_ of the patched netlist
-  "eco1_cell_86",  # added BUFx2_ASAP7_75t_L: cone cell _37246_ of the patched netlist
-  "eco1_cell_87",  # added OAI21x1_ASAP7_75t_L: cone cell _37247_ of the patched netlist
-  "eco1_cell_88",  # added AOI21x1_ASAP7_75t_L: cone cell _37248_ of the patched netlist
-  "eco1_cell_89",  # added OR3x1_ASAP7_75t_L: cone cell _37249_ of the patched netlist
-  "eco1_cell_90",  # added NAND2x1_ASAP7_75t_L: cone cell _37250_ of the patched netlist
-  "eco1_cell_91",  # added AOI21x1_ASAP7_75t_L: cone cell _37251_ of the patched netlist
-  "eco1_cell_92",  # added OAI21x1_ASAP7_75t_L: cone cell _37252_ of the patched netlist
-  "eco1_cell_93",  # added AND3x1_ASAP7_75t_L: cone cell _37253_ of the patched netlist
-  "eco1_cell_94",  # added OAI21x1_ASAP7_75t_L: cone cell _37254_ of the patched netlist
-  "eco1_cell_95",  # added AOI21x1_ASAP7_75t_L: cone cell _37255_ of the patched netlist
-  "eco1_cell_96",  # added OR4x1_ASAP7_75t_L: cone cell _37256_ of the patched netlist
-  "eco1_cell_97",  # added BUFx2_ASAP7_75t_L: cone cell _37257_ of the patched netlist
-  "eco1_cell_98",  # added OAI21x1_ASAP7_75t_L: cone cell _37258_ of the patched netlist
-  "eco1_cell_99",  # added AND3x1_ASAP7_75t_L: cone cell _37259_ of the patched netlist
-  "eco1_cell_100",  # added OR3x1_ASAP7_75t_L: cone cell _37260_ of the patched netlist
-  "eco1_cell_101",  # added XNOR2x2_ASAP7_75t_L: cone cell _37261_ of the patched netlist
-  "eco1_cell_102",  # added AND2x2_ASAP7_75t_L: cone cell _37262_ of the patched netlist
-  "eco1_cell_103",  # added OAI21x1_ASAP7_75t_L: cone cell _37263_ of the patched netlist
-  "eco1_cell_104",  # added AND3x1_ASAP7_75t_L: cone cell _37264_ of the patched netlist
-  "eco1_cell_105",  # added OR3x1_ASAP7_75t_L: cone cell _37265_ of the patched netlist
-  "eco1_cell_106",  # added OAI21x1_ASAP7_75t_L: cone cell _37266_ of the patched netlist
-  "eco1_cell_107",  # added BUFx2_ASAP7_75t_L: cone cell _37267_ of the patched netlist
-  "eco1_cell_108",  # added OA211x2_ASAP7_75t_L: cone cell _37268_ of the patched netlist
-  "eco1_cell_109",  # added BUFx2_ASAP7_75t_L: cone cell _37269_ of the patched netlist
-  "eco1_cell_110",  # added XNOR2x2_ASAP7_75t_L: cone cell _37270_ of the patched netlist
-  "eco1_cell_111",  # added AND2x2_ASAP7_75t_L: cone cell _37271_ of the patched netlist
-  "eco1_cell_112",  # added OAI21x1_ASAP7_75t_L: cone cell _37272_ of the patched netlist
-  "eco1_cell_113",  # added AND3x1_ASAP7_75t_L: cone cell _37273_ of the patched netlist
-  "eco1_cell_114",  # added XNOR2x2_ASAP7_75t_L: cone cell _37274_ of the patched netlist
-  "eco1_cell_115",  # added AND2x2_ASAP7_75t_L: cone cell _37275_ of the patched netlist
-  "eco1_cell_116",  # added OR3x1_ASAP7_75t_L: cone cell _37276_ of the patched netlist
-  "eco1_cell_117",  # added NAND2x1_ASAP7_75t_L: cone cell _37277_ of the patched netlist
-  "eco1_cell_118",  # added AND3x1_ASAP7_75t_L: cone cell _37278_ of the patched netlist
-  "eco1_cell_119",  # added OR2x2_ASAP7_75t_L: cone cell _37279_ of the patched netlist
-  "eco1_cell_120",  # added NAND2x1_ASAP7_75t_L: cone cell _37280_ of the patched netlist
-  "eco1_cell_121",  # added AND3x1_ASAP7_75t_L: cone cell _37281_ of the patched netlist
-  "eco1_cell_122",  # added OR2x2_ASAP7_75t_L: cone cell _37282_ of the patched netlist
-  "eco1_cell_123",  # added OAI21x1_ASAP7_75t_L: cone cell _37283_ of the patched netlist
-  "eco1_cell_124",  # added AND3x1_ASAP7_75t_L: cone cell _37284_ of the patched netlist
-  "eco1_cell_125",  # added XNOR2x2_ASAP7_75t_L: cone cell _37285_ of the patched netlist
-  "eco1_cell_126",  # added AND2x2_ASAP7_75t_L: cone cell _37286_ of the patched netlist
-  "eco1_cell_127",  # added NAND2x1_ASAP7_75t_L: cone cell _37287_ of the patched netlist
-  "eco1_cell_128",  # added AND3x1_ASAP7_75t_L: cone cell _37288_ of the patched netlist
-  "eco1_cell_129",  # added BUFx2_ASAP7_75t_L: cone cell _37289_ of the patched netlist
-  "eco1_cell_130",  # added OR3x1_ASAP7_75t_L: cone cell _37290_ of the patched netlist
-  "eco1_cell_131",  # added OAI21x1_ASAP7_75t_L: cone cell _37291_ of the patched netlist
-  "eco1_cell_132",  # added AND3x1_ASAP7_75t_L: cone cell _37292_ of the patched netlist
-  "eco1_cell_133",  # added BUFx2_ASAP7_75t_L: cone cell _37293_ of the patched netlist
-  "eco1_cell_134",  # added XNOR2x2_ASAP7_75t_L: cone cell _37294_ of the patched netlist
-  "eco1_cell_135",  # added NOR2x1_ASAP7_75t_L: cone cell _37295_ of the patched netlist
-  "eco1_cell_136",  # added OAI21x1_ASAP7_75t_L: cone cell _37296_ of the patched netlist
-  "eco1_cell_137",  # added AND3x1_ASAP7_75t_L: cone cell _37297_ of the patched netlist
-  "eco1_cell_138",  # added OR3x1_ASAP7_75t_L: cone cell _37298_ of the patched netlist
-  "eco1_cell_139",  # added OR2x2_ASAP7_75t_L: cone cell _37299_ of the patched netlist
-  "eco1_cell_140",  # added OR4x1_ASAP7_75t_L: cone cell _37300_ of the patched netlist
-  "eco1_cell_141",  # added XNOR2x2_ASAP7_75t_L: cone cell _37301_ of the patched netlist
-  "eco1_cell_142",  # added AND2x2_ASAP7_75t_L: cone cell _37302_ of the patched netlist
-  "eco1_cell_143",  # added OR3x1_ASAP7_75t_L: cone cell _37303_ of the patched netlist
-  "eco1_cell_144",  # added OAI21x1_ASAP7_75t_L: cone cell _37304_ of the patched netlist
-  "eco1_cell_145",  # added AND3x1_ASAP7_75t_L: cone cell _37305_ of the patched netlist
-  "eco1_cell_146",  # added XNOR2x2_ASAP7_75t_L: cone cell _37306_ of the patched netlist
-  "eco1_cell_147",  # added AND2x2_ASAP7_75t_L: cone cell _37307_ of the patched netlist
-  "eco1_cell_148",  # added OR5x1_ASAP7_75t_L: cone cell _37308_ of the patched netlist
-  "eco1_cell_149",  # added OR3x1_ASAP7_75t_L: cone cell _37309_ of the patched netlist
-  "eco1_cell_150",  # added OR3x1_ASAP7_75t_L: cone cell _37310_ of the patched netlist
-  "eco1_cell_151",  # added OR2x2_ASAP7_75t_L: cone cell _37311_ of the patched netlist
-  "eco1_cell_152",  # added OAI21x1_ASAP7_75t_L: cone cell _37312_ of the patched netlist
-  "eco1_cell_153",  # added AND3x1_ASAP7_75t_L: cone cell _37313_ of the patched netlist
-  "eco1_cell_154",  # added XNOR2x2_ASAP7_75t_L: cone cell _37314_ of the patched netlist
-  "eco1_cell_155",  # added AND2x2_ASAP7_75t_L: cone cell _37315_ of the patched netlist
-  "eco1_cell_156",  # added NAND2x1_ASAP7_75t_L: cone cell _37316_ of the patched netlist
-  "eco1_cell_157",  # added AND3x1_ASAP7_75t_L: cone cell _37317_ of the patched netlist
-  "eco1_cell_158",  # added OAI21x1_ASAP7_75t_L: cone cell _37318_ of the patched netlist
-  "eco1_cell_159",  # added AND3x1_ASAP7_75t_L: cone cell _37319_ of the patched netlist
-  "eco1_cell_160",  # added OR3x1_ASAP7_75t_L: cone cell _37320_ of the patched netlist
-  "eco1_cell_161",  # added OR2x2_ASAP7_75t_L: cone cell _37321_ of the patched netlist
-  "eco1_cell_162",  # added XNOR2x2_ASAP7_75t_L: cone cell _37322_ of the patched netlist
-  "eco1_cell_163",  # added AND2x2_ASAP7_75t_L: cone cell _37323_ of the patched netlist
-  "eco1_cell_164",  # added NAND2x1_ASAP7_75t_L: cone cell _37324_ of the patched netlist
-  "eco1_cell_165",  # added AND3x1_ASAP7_75t_L: cone cell _37325_ of the patched netlist
-  "eco1_cell_166",  # added OR2x2_ASAP7_75t_L: cone cell _37326_ of the patched netlist
-  "eco1_cell_167",  # added NAND2x1_ASAP7_75t_L: cone cell _37327_ of the patched netlist
-  "eco1_cell_168",  # added AND3x1_ASAP7_75t_L: cone cell _37328_ of the patched netlist
-  "eco1_cell_169",  # added NAND2x1_ASAP7_75t_L: cone cell _37329_ of the patched netlist
-  "eco1_cell_170",  # added AND3x1_ASAP7_75t_L: cone cell _37330_ of the patched netlist
-  "eco1_cell_171",  # added OR3x1_ASAP7_75t_L: cone cell _37331_ of the patched netlist
-  "eco1_cell_172",  # added NAND2x1_ASAP7_75t_L: cone cell _37332_ of the patched netlist
-  "eco1_cell_173",  # added AND3x1_ASAP7_75t_L: cone cell _37333_ of the patched netlist
-  "eco1_cell_174",  # added BUFx2_ASAP7_75t_L: cone cell _37334_ of the patched netlist
-  "eco1_cell_175",  # added OR3x1_ASAP7_75t_L: cone cell _37335_ of the patched netlist
-  "eco1_cell_176",  # added NAND2x1_ASAP7_75t_L: cone cell _37336_ of the patched netlist
-  "eco1_cell_177",  # added AND3x1_ASAP7_75t_L: cone cell _37337_ of the patched netlist
-  "eco1_cell_178",  # added NAND2x1_ASAP7_75t_L: cone cell _37338_ of the patched netlist
-  "eco1_cell_179",  # added AND3x1_ASAP7_75t_L: cone cell _37339_ of the patched netlist
-  "eco1_cell_180",  # added NAND2x1_ASAP7_75t_L: cone cell _37340_ of the patched netlist
-  "eco1_cell_181",  # added AND3x1_ASAP7_75t_L: cone cell _37341_ of the patched netlist
-  "eco1_cell_182",  # added OR2x2_ASAP7_75t_L: cone cell _37342_ of the patched netlist
-  "eco1_cell_183",  # added NAND2x1_ASAP7_75t_L: cone cell _37343_ of the patched netlist
-  "eco1_cell_184",  # added AND3x1_ASAP7_75t_L: cone cell _37344_ of the patched netlist
-  "eco1_cell_185",  # added NAND2x1_ASAP7_75t_L: cone cell _37345_ of the patched netlist
-  "eco1_cell_186",  # added AND3x1_ASAP7_75t_L: cone cell _37346_ of the patched netlist
-  "eco1_cell_187",  # added OR3x1_ASAP7_75t_L: cone cell _37347_ of the patched netlist
-  "eco1_cell_188",  # added BUFx2_ASAP7_75t_L: cone cell _37348_ of the patched netlist
-  "eco1_cell_189",  # added OAI21x1_ASAP7_75t_L: cone cell _37349_ of the patched netlist
-  "eco1_cell_190",  # added AND3x1_ASAP7_75t_L: cone cell _37350_ of the patched netlist
-  "eco1_cell_191",  # added OR3x1_ASAP7_75t_L: cone cell _37351_ of the patched netlist
-  "eco1_cell_192",  # added NAND2x1_ASAP7_75t_L: cone cell _37352_ of the patched netlist
-  "eco1_cell_193",  # added OA211x2_ASAP7_75t_L: cone cell _37353_ of the patched netlist
-  "eco1_cell_194",  # added BUFx2_ASAP7_75t_L: cone cell _37354_ of the patched netlist
-  "eco1_cell_195",  # added OR2x2_ASAP7_75t_L: cone cell _37355_ of the patched netlist
-  "eco1_cell_196",  # added NAND2x1_ASAP7_75t_L: cone cell _37356_ of the patched netlist
-  "eco1_cell_197",  # added AND3x1_ASAP7_75t_L: cone cell _37357_ of the patched netlist
-  "eco1_cell_198",  # added OR3x1_ASAP7_75t_L: cone cell _37358_ of the patched netlist
-  "eco1_cell_199",  # added OR2x2_ASAP7_75t_L: cone cell _37359_ of the patched netlist
-  "eco1_cell_200",  # added NAND2x1_ASAP7_75t_L: cone cell _37360_ of the patched netlist
-  "eco1_cell_201",  # added AND3x1_ASAP7_75t_L: cone cell _37361_ of the patched netlist
-  "eco1_cell_202",  # added OR2x2_ASAP7_75t_L: cone cell _37362_ of the patched netlist
-  "eco1_cell_203",  # added NAND2x1_ASAP7_75t_L: cone cell _37363_ of the patched netlist
-  "eco1_cell_204",  # added AND3x1_ASAP7_75t_L: cone cell _37364_ of the patched netlist
-  "eco1_cell_205",  # added NAND2x1_ASAP7_75t_L: cone cell _37365_ of the patched netlist
-  "eco1_cell_206",  # added AND3x1_ASAP7_75t_L: cone cell _37366_ of the patched netlist
-  "eco1_cell_207",  # added BUFx2_ASAP7_75t_L: cone cell _37367_ of the patched netlist
-  "eco1_cell_208",  # added OAI21x1_ASAP7_75t_L: cone cell _37368_ of the patched netlist
-  "eco1_cell_209",  # added AND3x1_ASAP7_75t_L: cone cell _37369_ of the patched netlist
-  "eco1_cell_210",  # added XNOR2x2_ASAP7_75t_L: cone cell _37370_ of the patched netlist
-  "eco1_cell_211",  # added AND2x2_ASAP7_75t_L: cone cell _37371_ of the patched netlist
-  "eco1_cell_212",  # added BUFx2_ASAP7_75t_L: cone cell _37372_ of the patched netlist
-  "eco1_cell_213",  # added OA22x2_ASAP7_75t_L: cone cell _37373_ of the patched netlist
-  "eco1_cell_214",  # added XNOR2x2_ASAP7_75t_L: cone cell _37374_ of the patched netlist
-  "eco1_cell_215",  # added AND2x2_ASAP7_75t_L: cone cell _37375_ of the patched netlist
-  "eco1_cell_216",  # added AND2x2_ASAP7_75t_L: cone cell _37376_ of the patched netlist
-  "eco1_cell_217",  # added XNOR2x2_ASAP7_75t_L: cone cell _37377_ of the patched netlist
-  "eco1_cell_218",  # added XNOR2x2_ASAP7_75t_L: cone cell _37378_ of the patched netlist
-  "eco1_cell_219",  # added AND2x2_ASAP7_75t_L: cone cell _37379_ of the patched netlist
-  "eco1_cell_220",  # added OR5x1_ASAP7_75t_L: cone cell _37380_ of the patched netlist
-  "eco1_cell_221",  # added OR5x1_ASAP7_75t_L: cone cell _37381_ of the patched netlist
-  "eco1_cell_222",  # added OR4x1_ASAP7_75t_L: cone cell _37382_ of the patched netlist
-  "eco1_cell_223",  # added OR3x1_ASAP7_75t_L: cone cell _37383_ of the patched netlist
-  "eco1_cell_224",  # added OR4x1_ASAP7_75t_L: cone cell _37384_ of the patched netlist
-  "eco1_cell_225",  # added OR3x1_ASAP7_75t_L: cone cell _37385_ of the patched netlist
-  "eco1_cell_226",  # added OR4x1_ASAP7_75t_L: cone cell _37386_ of the patched netlist
-  "eco1_cell_227",  # added OR5x1_ASAP7_75t_L: cone cell _37387_ of the patched netlist
-  "eco1_cell_228",  # added OR5x1_ASAP7_75t_L: cone cell _37388_ of the patched netlist
-  "eco1_cell_229",  # added BUFx2_ASAP7_75t_L: cone cell _37389_ of the patched netlist
-  "eco1_cell_230",  # added OR4x1_ASAP7_75t_L: cone cell _37390_ of the patched netlist
-  "eco1_cell_231",  # added OR4x1_ASAP7_75t_L: cone cell _37391_ of the patched netlist
-  "eco1_cell_232",  # added OR4x1_ASAP7_75t_L: cone cell _37392_ of the patched netlist
-  "eco1_cell_233",  # added OR4x1_ASAP7_75t_L: cone cell _37393_ of the patched netlist
-  "eco1_cell_234",  # added OR3x1_ASAP7_75t_L: cone cell _37394_ of the patched netlist
-  "eco1_cell_235",  # added OR3x1_ASAP7_75t_L: cone cell _37395_ of the patched netlist
-  "eco1_cell_236",  # added OR3x1_ASAP7_75t_L: cone cell _37396_ of the patched netlist
-  "eco1_cell_237",  # added OR2x2_ASAP7_75t_L: cone cell _37397_ of the patched netlist
-  "eco1_cell_238",  # added NAND2x1_ASAP7_75t_L: cone cell _37398_ of the patched netlist
-  "eco1_cell_239",  # added AND3x1_ASAP7_75t_L: cone cell _37399_ of the patched netlist
-  "eco1_cell_240",  # added NAND2x1_ASAP7_75t_L: cone cell _37400_ of the patched netlist
-  "eco1_cell_241",  # added AND3x1_ASAP7_75t_L: cone cell _37401_ of the patched netlist
-  "eco1_cell_242",  # added OAI21x1_ASAP7_75t_L: cone cell _37402_ of the patched netlist
-  "eco1_cell_243",  # added AND3x1_ASAP7_75t_L: cone cell _37403_ of the patched netlist
-  "eco1_cell_244",  # added XNOR2x2_ASAP7_75t_L: cone cell _37404_ of the patched netlist
-  "eco1_cell_245",  # added AND2x2_ASAP7_75t_L: cone cell _37405_ of the patched netlist
-  "eco1_cell_246",  # added OAI21x1_ASAP7_75t_L: cone cell _37406_ of the patched netlist
-  "eco1_cell_247",  # added AND3x1_ASAP7_75t_L: cone cell _37407_ of the patched netlist
-  "eco1_cell_248",  # added XNOR2x2_ASAP7_75t_L: cone cell _37408_ of the patched netlist
-  "eco1_cell_249",  # added AND2x2_ASAP7_75t_L: cone cell _37409_ of the patched netlist
-  "eco1_cell_250",  # added OR3x1_ASAP7_75t_L: cone cell _37410_ of the patched netlist
-  "eco1_cell_251",  # added OR3x1_ASAP7_75t_L: cone cell _37411_ of the patched netlist
-  "eco1_cell_252",  # added OR2x2_ASAP7_75t_L: cone cell _37412_ of the patched netlist
-  "eco1_cell_253",  # added NAND2x1_ASAP7_75t_L: cone cell _37413_ of the patched netlist
-  "eco1_cell_254",  # added AND3x1_ASAP7_75t_L: cone cell _37414_ of the patched netlist
-  "eco1_cell_255",  # added NAND2x1_ASAP7_75t_L: cone cell _37415_ of the patched netlist
-  "eco1_cell_256",  # added AND3x1_ASAP7_75t_L: cone cell _37416_ of the patched netlist
-  "eco1_cell_257",  # added OR2x2_ASAP7_75t_L: cone cell _37417_ of the patched netlist
-  "eco1_cell_258",  # added NAND2x1_ASAP7_75t_L: cone cell _37418_ of the patched netlist
-  "eco1_cell_259",  # added AND3x1_ASAP7_75t_L: cone cell _37419_ of the patched netlist
-  "eco1_cell_260",  # added NAND2x1_ASAP7_75t_L: cone cell _37420_ of the patched netlist
-  "eco1_cell_261",  # added AND3x1_ASAP7_75t_L: cone cell _37421_ of the patched netlist
-  "eco1_cell_262",  # added OR2x2_ASAP7_75t_L: cone cell _37422_ of the patched netlist
-  "eco1_cell_263",  # added NAND2x1_ASAP7_75t_L: cone cell _37423_ of the patched netlist
-  "eco1_cell_264",  # added AND3x1_ASAP7_75t_L: cone cell _37424_ of the patched netlist
-  "eco1_cell_265",  # added BUFx2_ASAP7_75t_L: cone cell _37425_ of the patched netlist
-  "eco1_cell_266",  # added OR3x1_ASAP7_75t_L: cone cell _37426_ of the patched netlist
-  "eco1_cell_267",  # added OR2x2_ASAP7_75t_L: cone cell _37427_ of the patched netlist
-  "eco1_cell_268",  # added NAND2x1_ASAP7_75t_L: cone cell _37428_ of the patched netlist
-  "eco1_cell_269",  # added AND3x1_ASAP7_75t_L: cone cell _37429_ of the patched netlist
-  "eco1_cell_270",  # added NAND2x1_ASAP7_75t_L: cone cell _37430_ of the patched netlist
-  "eco1_cell_271",  # added AND3x1_ASAP7_75t_L: cone cell _37431_ of the patched netlist
-  "eco1_cell_272",  # added OR2x2_ASAP7_75t_L: cone cell _37432_ of the patched netlist
-  "eco1_cell_273",  # added NAND2x1_ASAP7_75t_L: cone cell _37433_ of the patched netlist
-  "eco1_cell_274",  # added AND3x1_ASAP7_75t_L: cone cell _37434_ of the patched netlist
-  "eco1_cell_275",  # added OR2x2_ASAP7_75t_L: cone cell _37435_ of the patched netlist
-  "eco1_cell_276",  # added OR3x1_ASAP7_75t_L: cone cell _37436_ of the patched netlist
-  "eco1_cell_277",  # added NAND2x1_ASAP7_75t_L: cone cell _37437_ of the patched netlist
-  "eco1_cell_278",  # added AND3x1_ASAP7_75t_L: cone cell _37438_ of the patched netlist
-  "eco1_cell_279",  # added OAI21x1_ASAP7_75t_L: cone cell _37439_ of the patched netlist
-  "eco1_cell_280",  # added AND3x1_ASAP7_75t_L: cone cell _37440_ of the patched netlist
-  "eco1_cell_281",  # added XNOR2x2_ASAP7_75t_L: cone cell _37441_ of the patched netlist
-  "eco1_cell_282",  # added AND2x2_ASAP7_75t_L: cone cell _37442_ of the patched netlist
-  "eco1_cell_283",  # added NAND2x1_ASAP7_75t_L: cone cell _37443_ of the patched netlist
-  "eco1_cell_284",  # added AND3x1_ASAP7_75t_L: cone cell _37444_ of the patched netlist
-  "eco1_cell_285",  # added OR3x1_ASAP7_75t_L: cone cell _37445_ of the patched netlist
-  "eco1_cell_286",  # added BUFx2_ASAP7_75t_L: cone cell _37446_ of the patched netlist
-  "eco1_cell_287",  # added OAI21x1_ASAP7_75t_L: cone cell _37447_ of the patched netlist
-  "eco1_cell_288",  # added AND3x1_ASAP7_75t_L: cone cell _37448_ of the patched netlist
-  "eco1_cell_289",  # added OR2x2_ASAP7_75t_L: cone cell _37449_ of the patched netlist
-  "eco1_cell_290",  # added OR3x1_ASAP7_75t_L: cone cell _37450_ of the patched netlist
-  "eco1_cell_291",  # added OR2x2_ASAP7_75t_L: cone cell _37451_ of the patched netlist
-  "eco1_cell_292",  # added NAND2x1_ASAP7_75t_L: cone cell _37452_ of the patched netlist
-  "eco1_cell_293",  # added OA211x2_ASAP7_75t_L: cone cell _37453_ of the patched netlist
-  "eco1_cell_294",  # added BUFx2_ASAP7_75t_L: cone cell _37454_ of the patched netlist
-  "eco1_cell_295",  # added NAND2x1_ASAP7_75t_L: cone cell _37455_ of the patched netlist
-  "eco1_cell_296",  # added AND3x1_ASAP7_75t_L: cone cell _37456_ of the patched netlist
-  "eco1_cell_297",  # added OR3x1_ASAP7_75t_L: cone cell _37457_ of the patched netlist
-  "eco1_cell_298",  # added OR3x1_ASAP7_75t_L: cone cell _37458_ of the patched netlist
-  "eco1_cell_299",  # added NAND2x1_ASAP7_75t_L: cone cell _37459_ of the patched netlist
-  "eco1_cell_300",  # added AND3x1_ASAP7_75t_L: cone cell _37460_ of the patched netlist
-  "eco1_cell_301",  # added OR3x1_ASAP7_75t_L: cone cell _37461_ of the patched netlist
-  "eco1_cell_302",  # added OR2x2_ASAP7_75t_L: cone cell _37462_ of the patched netlist
-  "eco1_cell_303",  # added NAND2x1_ASAP7_75t_L: cone cell _37463_ of the patched netlist
-  "eco1_cell_304",  # added AND3x1_ASAP7_75t_L: cone cell _37464_ of the patched netlist
-  "eco1_cell_305",  # added BUFx2_ASAP7_75t_L: cone cell _37465_ of the patched netlist
-  "eco1_cell_306",  # added NAND2x1_ASAP7_75t_L: cone cell _37466_ of the patched netlist
-  "eco1_cell_307",  # added AND3x1_ASAP7_75t_L: cone cell _37467_ of the patched netlist
-  "eco1_cell_308",  # added OR2x2_ASAP7_75t_L: cone cell _37468_ of the patched netlist
-  "eco1_cell_309",  # added NAND2x1_ASAP7_75t_L: cone cell _37469_ of the patched netlist
-  "eco1_cell_310",  # added AND3x1_ASAP7_75t_L: cone cell _37470_ of the patched netlist
-  "eco1_cell_311",  # added NAND2x1_ASAP7_75t_L: cone cell _37471_ of the patched netlist
-  "eco1_cell_312",  # added AND3x1_ASAP7_75t_L: cone cell _37472_ of the patched netlist
-  "eco1_cell_313",  # added OR3x1_ASAP7_75t_L: cone cell _37473_ of the patched netlist
-  "eco1_cell_314",  # added NAND2x1_ASAP7_75t_L: cone cell _37474_ of the patched netlist
-  "eco1_cell_315",  # added AND3x1_ASAP7_75t_L: cone cell _37475_ of the patched netlist
-  "eco1_cell_316",  # added OR3x1_ASAP7_75t_L: cone cell _37476_ of the patched netlist
-  "eco1_cell_317",  # added OR2x2_ASAP7_75t_L: cone cell _37477_ of the patched netlist
-  "eco1_cell_318",  # added NAND2x1_ASAP7_75t_L: cone cell _37478_ of the patched netlist
-  "eco1_cell_319",  # added AND3x1_ASAP7_75t_L: cone cell _37479_ of the patched netlist
-  "eco1_cell_320",  # added NAND2x1_ASAP7_75t_L: cone cell _37480_ of the patched netlist
-  "eco1_cell_321",  # added AND3x1_ASAP7_75t_L: cone cell _37481_ of the patched netlist
-  "eco1_cell_322",  # added OR3x1_ASAP7_75t_L: cone cell _37482_ of the patched netlist
-  "eco1_cell_323",  # added NAND2x1_ASAP7_75t_L: cone cell _37483_ of the patched netlist
-  "eco1_cell_324",  # added AND3x1_ASAP7_75t_L: cone cell _37484_ of the patched netlist
-  "eco1_cell_325",  # added NAND2x1_ASAP7_75t_L: cone cell _37485_ of the patched netlist
-  "eco1_cell_326",  # added AND3x1_ASAP7_75t_L: cone cell _37486_ of the patched netlist
-  "eco1_cell_327",  # added OR3x1_ASAP7_75t_L: cone cell _37487_ of the patched netlist
-  "eco1_cell_328",  # added OR2x2_ASAP7_75t_L: cone cell _37488_ of the patched netlist
-  "eco1_cell_329",  # added NAND2x1_ASAP7_75t_L: cone cell _37489_ of the patched netlist
-  "eco1_cell_330",  # added AND3x1_ASAP7_75t_L: cone cell _37490_ of the patched netlist
-  "eco1_cell_331",  # added NAND2x1_ASAP7_75t_L: cone cell _37491_ of the patched netlist
-  "eco1_cell_332",  # added AND3x1_ASAP7_75t_L: cone cell _37492_ of the patched netlist
-  "eco1_cell_333",  # added BUFx2_ASAP7_75t_L: cone cell _37493_ of the patched netlist
-  "eco1_cell_334",  # added OR2x2_ASAP7_75t_L: cone cell _37494_ of the patched netlist
-  "eco1_cell_335",  # added NAND2x1_ASAP7_75t_L: cone cell _37495_ of the patched netlist
-  "eco1_cell_336",  # added AND3x1_ASAP7_75t_L: cone cell _37496_ of the patched netlist
-  "eco1_cell_337",  # added OR3x1_ASAP7_75t_L: cone cell _37497_ of the patched netlist
-  "eco1_cell_338",  # added NAND2x1_ASAP7_75t_L: cone cell _37498_ of the patched netlist
-  "eco1_cell_339",  # added AND3x1_ASAP7_75t_L: cone cell _37499_ of the patched netlist
-  "eco1_cell_340",  # added OAI21x1_ASAP7_75t_L: cone cell _37500_ of the patched netlist
-  "eco1_cell_341",  # added AND3x1_ASAP7_75t_L: cone cell _37501_ of the patched netlist
-  "eco1_cell_342",  # added XNOR2x2_ASAP7_75t_L: cone cell _37502_ of the patched netlist
-  "eco1_cell_343",  # added AND2x2_ASAP7_75t_L: cone cell _37503_ of the patched netlist
-  "eco1_cell_344",  # added OAI21x1_ASAP7_75t_L: cone cell _37504_ of the patched netlist
-  "eco1_cell_345",  # added AND3x1_ASAP7_75t_L: cone cell _37505_ of the patched netlist
-  "eco1_cell_346",  # added XNOR2x2_ASAP7_75t_L: cone cell _37506_ of the patched netlist
-  "eco1_cell_347",  # added AND2x2_ASAP7_75t_L: cone cell _37507_ of the patched netlist
-  "eco1_cell_348",  # added OR3x1_ASAP7_75t_L: cone cell _37508_ of the patched netlist
-  "eco1_cell_349",  # added OR2x2_ASAP7_75t_L: cone cell _37509_ of the patched netlist
-  "eco1_cell_350",  # added NAND2x1_ASAP7_75t_L: cone cell _37510_ of the patched netlist
-  "eco1_cell_351",  # added AND3x1_ASAP7_75t_L: cone cell _37511_ of the patched netlist
-  "eco1_cell_352",  # added OAI21x1_ASAP7_75t_L: cone cell _37512_ of the patched netlist
-  "eco1_cell_353",  # added AND3x1_ASAP7_75t_L: cone cell _37513_ of the patched netlist
-  "eco1_cell_354",  # added XNOR2x2_ASAP7_75t_L: cone cell _37514_ of the patched netlist
-  "eco1_cell_355",  # added AND2x2_ASAP7_75t_L: cone cell _37515_ of the patched netlist
-  "eco1_cell_356",  # added OR3x1_ASAP7_75t_L: cone cell _37516_ of the patched netlist
-  "eco1_cell_357",  # added OR2x2_ASAP7_75t_L: cone cell _37517_ of the patched netlist
-  "eco1_cell_358",  # added NAND2x1_ASAP7_75t_L: cone cell _37518_ of the patched netlist
-  "eco1_cell_359",  # added AND3x1_ASAP7_75t_L: cone cell _37519_ of the patched netlist
-  "eco1_cell_360",  # added NAND2x1_ASAP7_75t_L: cone cell _37520_ of the patched netlist
-  "eco1_cell_361",  # added AND3x1_ASAP7_75t_L: cone cell _37521_ of the patched netlist
-  "eco1_cell_362",  # added AO21x1_ASAP7_75t_L: cone cell _37522_ of the patched netlist
-  "eco1_cell_363",  # added AND3x1_ASAP7_75t_L: cone cell _37523_ of the patched netlist
-  "eco1_cell_364",  # added XNOR2x2_ASAP7_75t_L: cone cell _37524_ of the patched netlist
-  "eco1_cell_365",  # added AND2x2_ASAP7_75t_L: cone cell _37525_ of the patched netlist
-  "eco1_cell_366",  # added BUFx2_ASAP7_75t_L: cone cell _37549_ of the patched netlist
-  "eco1_cell_367",  # added BUFx2_ASAP7_75t_L: cone cell _37923_ of the patched netlist
-  "eco1_cell_368",  # added BUFx2_ASAP7_75t_L: cone cell _38086_ of the patched netlist
-  "eco1_cell_369",  # added BUFx2_ASAP7_75t_L: cone cell _38113_ of the patched netlist
-  "eco1_cell_370",  # added OR3x1_ASAP7_75t_L: cone cell _38350_ of the patched netlist
-  "eco1_cell_371",  # added OR5x1_ASAP7_75t_L: cone cell _38351_ of the patched netlist
-  "eco1_cell_372",  # added OR5x1_ASAP7_75t_L: cone cell _38352_ of the patched netlist
-  "eco1_cell_373",  # added OR4x1_ASAP7_75t_L: cone cell _38353_ of the patched netlist
-  "eco1_cell_374",  # added OR3x1_ASAP7_75t_L: cone cell _38354_ of the patched netlist
-  "eco1_cell_375",  # added OR4x1_ASAP7_75t_L: cone cell _38355_ of the patched netlist
-  "eco1_cell_376",  # added OR3x1_ASAP7_75t_L: cone cell _38356_ of the patched netlist
-  "eco1_cell_377",  # added OR5x1_ASAP7_75t_L: cone cell _38357_ of the patched netlist
-  "eco1_cell_378",  # added OR2x2_ASAP7_75t_L: cone cell _38358_ of the patched netlist
-  "eco1_cell_379",  # added OR3x1_ASAP7_75t_L: cone cell _38359_ of the patched netlist
-  "eco1_cell_380",  # added OR3x1_ASAP7_75t_L: cone cell _38360_ of the patched netlist
-  "eco1_cell_381",  # added OR2x2_ASAP7_75t_L: cone cell _38361_ of the patched netlist
-  "eco1_cell_382",  # added NAND2x1_ASAP7_75t_L: cone cell _38362_ of the patched netlist
-  "eco1_cell_383",  # added OR3x1_ASAP7_75t_L: cone cell _38363_ of the patched netlist
-  "eco1_cell_384",  # added AND3x1_ASAP7_75t_L: cone cell _38364_ of the patched netlist
-  "eco1_cell_385",  # added NAND2x1_ASAP7_75t_L: cone cell _38365_ of the patched netlist
-  "eco1_cell_386",  # added AND3x1_ASAP7_75t_L: cone cell _38366_ of the patched netlist
-  "eco1_cell_387",  # added OAI21x1_ASAP7_75t_L: cone cell _38367_ of the patched netlist
-  "eco1_cell_388",  # added AND3x1_ASAP7_75t_L: cone cell _38368_ of the patched netlist
-  "eco1_cell_389",  # added XNOR2x2_ASAP7_75t_L: cone cell _38369_ of the patched netlist
-  "eco1_cell_390",  # added AND2x2_ASAP7_75t_L: cone cell _38370_ of the patched netlist
-  "eco1_cell_391",  # added OAI21x1_ASAP7_75t_L: cone cell _38371_ of the patched netlist
-  "eco1_cell_392",  # added AND3x1_ASAP7_75t_L: cone cell _38372_ of the patched netlist
-  "eco1_cell_393",  # added OR3x1_ASAP7_75t_L: cone cell _38373_ of the patched netlist
-  "eco1_cell_394",  # added OR2x2_ASAP7_75t_L: cone cell _38374_ of the patched netlist
-  "eco1_cell_395",  # added NAND2x1_ASAP7_75t_L: cone cell _38375_ of the patched netlist
-  "eco1_cell_396",  # added OA211x2_ASAP7_75t_L: cone cell _38376_ of the patched netlist
-  "eco1_cell_397",  # added BUFx2_ASAP7_75t_L: cone cell _38377_ of the patched netlist
-  "eco1_cell_398",  # added NAND2x1_ASAP7_75t_L: cone cell _38378_ of the patched netlist
-  "eco1_cell_399",  # added AND3x1_ASAP7_75t_L: cone cell _38379_ of the patched netlist
-  "eco1_cell_400",  # added NAND2x1_ASAP7_75t_L: cone cell _38380_ of the patched netlist
-  "eco1_cell_401",  # added AND3x1_ASAP7_75t_L: cone cell _38381_ of the patched netlist
-  "eco1_cell_402",  # added NAND2x1_ASAP7_75t_L: cone cell _38382_ of the patched netlist
-  "eco1_cell_403",  # added AND3x1_ASAP7_75t_L: cone cell _38383_ of the patched netlist
-  "eco1_cell_404",  # added OR3x1_ASAP7_75t_L: cone cell _38384_ of the patched netlist
-  "eco1_cell_405",  # added BUFx2_ASAP7_75t_L: cone cell _38385_ of the patched netlist
-  "eco1_cell_406",  # added OAI21x1_ASAP7_75t_L: cone cell _38386_ of the patched netlist
-  "eco1_cell_407",  # added AND3x1_ASAP7_75t_L: cone cell _38387_ of the patched netlist
-  "eco1_cell_408",  # added OR3x1_ASAP7_75t_L: cone cell _38388_ of the patched netlist
-  "eco1_cell_409",  # added NAND2x1_ASAP7_75t_L: cone cell _38389_ of the patched netlist
-  "eco1_cell_410",  # added OA211x2_ASAP7_75t_L: cone cell _38390_ of the patched netlist
-  "eco1_cell_411",  # added BUFx2_ASAP7_75t_L: cone cell _38391_ of the patched netlist
-  "eco1_cell_412",  # added BUFx2_ASAP7_75t_L: cone cell _38392_ of the patched netlist
-  "eco1_cell_413",  # added OR2x2_ASAP7_75t_L: cone cell _38393_ of the patched netlist
-  "eco1_cell_414",  # added NAND2x1_ASAP7_75t_L: cone cell _38394_ of the patched netlist
-  "eco1_cell_415",  # added AND3x1_ASAP7_75t_L: cone cell _38395_ of the patched netlist
-  "eco1_cell_416",  # added OR4x1_ASAP7_75t_L: cone cell _38396_ of the patched netlist
-  "eco1_cell_417",  # added OR3x1_ASAP7_75t_L: cone cell _38397_ of the patched netlist
-  "eco1_cell_418",  # added OR3x1_ASAP7_75t_L: cone cell _38398_ of the patched netlist
-  "eco1_cell_419",  # added OR2x2_ASAP7_75t_L: cone cell _38399_ of the patched netlist
-  "eco1_cell_420",  # added NAND2x1_ASAP7_75t_L: cone cell _38400_ of the patched netlist
-  "eco1_cell_421",  # added AND3x1_ASAP7_75t_L: cone cell _38401_ of the patched netlist
-  "eco1_cell_422",  # added NAND2x1_ASAP7_75t_L: cone cell _38402_ of the patched netlist
-  "eco1_cell_423",  # added AND3x1_ASAP7_75t_L: cone cell _38403_ of the patched netlist
-  "eco1_cell_424",  # added OAI21x1_ASAP7_75t_L: cone cell _38404_ of the patched netlist
-  "eco1_cell_425",  # added AND3x1_ASAP7_75t_L: cone cell _38405_ of the patched netlist
-  "eco1_cell_426",  # added XNOR2x2_ASAP7_75t_L: cone cell _38406_ of the patched netlist
-  "eco1_cell_427",  # added AND2x2_ASAP7_75t_L: cone cell _38407_ of the patched netlist
-  "eco1_cell_428",  # added OR2x2_ASAP7_75t_L: cone cell _38408_ of the patched netlist
-  "eco1_cell_429",  # added NAND2x1_ASAP7_75t_L: cone cell _38409_ of the patched netlist
-  "eco1_cell_430",  # added AND3x1_ASAP7_75t_L: cone cell _38410_ of the patched netlist
-  "eco1_cell_431",  # added NAND2x1_ASAP7_75t_L: cone cell _38411_ of the patched netlist
-  "eco1_cell_432",  # added AND3x1_ASAP7_75t_L: cone cell _38412_ of the patched netlist
-  "eco1_cell_433",  # added OR3x1_ASAP7_75t_L: cone cell _38413_ of the patched netlist
-  "eco1_cell_434",  # added NAND2x1_ASAP7_75t_L: cone cell _38414_ of the patched netlist
-  "eco1_cell_435",  # added AND3x1_ASAP7_75t_L: cone cell _38415_ of the patched netlist
-  "eco1_cell_436",  # added OR2x2_ASAP7_75t_L: cone cell _38416_ of the patched netlist
-  "eco1_cell_437",  # added NAND2x1_ASAP7_75t_L: cone cell _38417_ of the patched netlist
-  "eco1_cell_438",  # added AND3x1_ASAP7_75t_L: cone cell _38418_ of the patched netlist
-  "eco1_cell_439",  # added NAND2x1_ASAP7_75t_L: cone cell _38419_ of the patched netlist
-  "eco1_cell_440",  # added AND3x1_ASAP7_75t_L: cone cell _38420_ of the patched netlist
-  "eco1_cell_441",  # added OAI21x1_ASAP7_75t_L: cone cell _38421_ of the patched netlist
-  "eco1_cell_442",  # added AND3x1_ASAP7_75t_L: cone cell _38422_ of the patched netlist
-  "eco1_cell_443",  # added XNOR2x2_ASAP7_75t_L: cone cell _38423_ of the patched netlist
-  "eco1_cell_444",  # added AND2x2_ASAP7_75t_L: cone cell _38424_ of the patched netlist
-  "eco1_cell_445",  # added BUFx2_ASAP7_75t_L: cone cell _38425_ of the patched netlist
-  "eco1_cell_446",  # added OR3x1_ASAP7_75t_L: cone cell _38426_ of the patched netlist
-  "eco1_cell_447",  # added OR2x2_ASAP7_75t_L: cone cell _38427_ of the patched netlist
-  "eco1_cell_448",  # added NAND2x1_ASAP7_75t_L: cone cell _38428_ of the patched netlist
-  "eco1_cell_449",  # added AND3x1_ASAP7_75t_L: cone cell _38429_ of the patched netlist
-  "eco1_cell_450",  # added NAND2x1_ASAP7_75t_L: cone cell _38430_ of the patched netlist
-  "eco1_cell_451",  # added AND3x1_ASAP7_75t_L: cone cell _38431_ of the patched netlist
-  "eco1_cell_452",  # added OAI21x1_ASAP7_75t_L: cone cell _38432_ of the patched netlist
-  "eco1_cell_453",  # added AND3x1_ASAP7_75t_L: cone cell _38433_ of the patched netlist
-  "eco1_cell_454",  # added XNOR2x2_ASAP7_75t_L: cone cell _38434_ of the patched netlist
-  "eco1_cell_455",  # added AND2x2_ASAP7_75t_L: cone cell _38435_ of the patched netlist
-  "eco1_cell_456",  # added OR3x1_ASAP7_75t_L: cone cell _38436_ of the patched netlist
-  "eco1_cell_457",  # added OR2x2_ASAP7_75t_L: cone cell _38437_ of the patched netlist
-  "eco1_cell_458",  # added NAND2x1_ASAP7_75t_L: cone cell _38438_ of the patched netlist
-  "eco1_cell_459",  # added AND3x1_ASAP7_75t_L: cone cell _38439_ of the patched netlist
-  "eco1_cell_460",  # added NAND2x1_ASAP7_75t_L: cone cell _38440_ of the patched netlist
-  "eco1_cell_461",  # added AND3x1_ASAP7_75t_L: cone cell _38441_ of the patched netlist
-  "eco1_cell_462",  # added AO21x1_ASAP7_75t_L: cone cell _38442_ of the patched netlist
-  "eco1_cell_463",  # added AND3x1_ASAP7_75t_L: cone cell _38443_ of the patched netlist
-  "eco1_cell_464",  # added XNOR2x2_ASAP7_75t_L: cone cell _38444_ of the patched netlist
-  "eco1_cell_465",  # added AND2x2_ASAP7_75t_L: cone cell _38445_ of the patched netlist
-  "eco1_cell_466",  # added OR3x1_ASAP7_75t_L: cone cell _38551_ of the patched netlist
-  "eco1_cell_467",  # added INVx1_ASAP7_75t_L: cone cell _38559_ of the patched netlist
-  "eco1_cell_468",  # added OR3x1_ASAP7_75t_L: cone cell _38560_ of the patched netlist
-  "eco1_cell_469",  # added BUFx2_ASAP7_75t_L: cone cell _38561_ of the patched netlist
-  "eco1_cell_470",  # added BUFx2_ASAP7_75t_L: cone cell _38563_ of the patched netlist
-  "eco1_cell_471",  # added BUFx2_ASAP7_75t_L: cone cell _38700_ of the patched netlist
-  "eco1_cell_472",  # added BUFx2_ASAP7_75t_L: cone cell _38776_ of the patched netlist
-  "eco1_cell_473",  # added OR3x1_ASAP7_75t_L: cone cell _38777_ of the patched netlist
-  "eco1_cell_474",  # added OAI21x1_ASAP7_75t_L: cone cell _38778_ of the patched netlist
-  "eco1_cell_475",  # added AND3x1_ASAP7_75t_L: cone cell _38779_ of the patched netlist
-  "eco1_cell_476",  # added NAND2x1_ASAP7_75t_L: cone cell _38780_ of the patched netlist
-  "eco1_cell_477",  # added AND3x1_ASAP7_75t_L: cone cell _38781_ of the patched netlist
-  "eco1_cell_478",  # added BUFx2_ASAP7_75t_L: cone cell _38782_ of the patched netlist
-  "eco1_cell_479",  # added XNOR2x1_ASAP7_75t_L: cone cell _38783_ of the patched netlist
-  "eco1_cell_480",  # added AND2x4_ASAP7_75t_L: cone cell _38784_ of the patched netlist
-  "eco1_cell_481",  # added NAND2x1_ASAP7_75t_L: cone cell _38785_ of the patched netlist
-  "eco1_cell_482",  # added AND3x1_ASAP7_75t_L: cone cell _38786_ of the patched netlist
-  "eco1_cell_483",  # added BUFx2_ASAP7_75t_L: cone cell _38989_ of the patched netlist
-  "eco1_cell_484",  # added XNOR2x2_ASAP7_75t_L: cone cell _39004_ of the patched netlist
-  "eco1_cell_485",  # added AND2x2_ASAP7_75t_L: cone cell _39005_ of the patched netlist
-  "eco1_cell_486",  # added NAND2x1_ASAP7_75t_L: cone cell _39025_ of the patched netlist
-  "eco1_cell_487",  # added OA211x2_ASAP7_75t_L: cone cell _39026_ of the patched netlist
-  "eco1_cell_488",  # added BUFx2_ASAP7_75t_L: cone cell _39027_ of the patched netlist
-  "eco1_cell_489",  # added AND2x2_ASAP7_75t_L: cone cell _39028_ of the patched netlist
-  "eco1_cell_490",  # added INVx1_ASAP7_75t_L: cone cell _39160_ of the patched netlist
-  "eco1_cell_491",  # added NAND2x1_ASAP7_75t_L: cone cell _39161_ of the patched netlist
-  "eco1_cell_492",  # added OA211x2_ASAP7_75t_L: cone cell _39162_ of the patched netlist
-  "eco1_cell_493",  # added BUFx2_ASAP7_75t_L: cone cell _39163_ of the patched netlist
   "_38117_",  # removed AND2x2_ASAP7_75t_L: dead after its compare points moved to the new cones
   "_38116_",  # removed XNOR2x2_ASAP7_75t_L: dead after its compare points moved to the new cones
   "_38121_",  # removed AND3x1_ASAP7_75t_L: dead after its compare points moved to the new cones

@@ -70,23 +70,35 @@ The testbench covers a reset pulse at every phase of both crossing transfers
 insertion delay and are each checked on the written file.
 
 ECO 1 (CTRL.REPORT_ALL, the change of Release 1.2, doc/plan.rst, ECO 1) is
-not signed off. Its RTL and bench patches in `eco/eco1` pass the patched
-bench (13 runs), `design`, `bench`, `coverage` and `mutants` of
-`signoff/rse_eco1.toml` (mutant survivors 94, 103 and 105, as in release
-1.1). Its stage on the routed release 1.1 database has not yet produced a
-database that `signoff run signoff/rse_eco1.toml` and the project checks
-could judge: runs/eco1-1.rst records each attempt, the timing repair that
-the stage does itself because the resizer's `repair_timing` crashed on the
-routed database, and the routing rounds. `signoff/rse_eco1_frozen.toml` is
-generated from the change list of the stage's edit step (`make
-eco1-frozen`) and lacks the repair step's cells until the stage completes.
-Run signoff-g1 (`make signoff` from a clean clone of bd59433) rebuilt
-release 1.1 with SIGNOFF PASS and all fifteen checksums of its section
-below; `make signoff` now ends with ECO 1's sign-off, which fails until the
-stage completes.
+not released. Its RTL and bench patches in `eco/eco1` pass the patched
+bench (13 runs), and its stage on the routed release 1.1 database now
+completes (runs/eco1-1.rst, eight attempts). On attempt 8's database
+(commit 47b76af, in the clean clone of run signoff-h1 with its release
+stages kept by their content stamps), `signoff run signoff/rse_eco1.toml
+--record` gave `SIGNOFF PASS rse_eco1: 28 passed` and wrote the first
+`rse_eco1` rows of `runs/signoff.csv`, with `cells_moved` 0, `cells_added`
+535, `nets_rerouted` 1,523, SS setup +31.3 ps, FF hold +1.0 ps, cell area
+5,228 um2, clock power 3.85 mW and 16.41 mW outside the register files (an
+estimate), each within the ECO's targets (doc/plan.rst, Targets of ECO 1).
+The project checks and the scan shift through all eight chains passed on
+it. `signoff/rse_eco1_frozen.toml` is that run's table (`make
+eco1-frozen`). Runs signoff-g1 and signoff-h1 (`make signoff` from clean
+clones of bd59433 and 615afa8) rebuilt release 1.1 with SIGNOFF PASS and all
+fifteen checksums of its section below.
 
 Open:
 
+- ECO 1's abstract is not equal to release 1.1's (`check_eco_lef`; on
+  attempt 7's database, against the abstract of run signoff-h1): the pins
+  have the same shapes but come in another order (VDD and VSS first, as the
+  database read back from the ECO's DEF holds its ports), and the
+  obstructions differ on M2 to M6, where the abstract draws the wiring that
+  the ECO changed, and on M7, where 9 of release 1.1's 585 obstructions are
+  gone because released nets that had M7 segments were routed again below
+  M7. No new M7 shape appeared. Not yet tried: keeping every net with M7
+  wiring held, and a comparison of the abstracts by pin shapes and M7.
+- ECO 1 has no `make signoff` from a clean checkout of its last commit in
+  one piece and no `--release` run, so there is no Release 1.2 section yet.
 - The top cannot drive an interior M7 feed site from its reserved M7 tracks
   alone (doc/design_review.rst, R23 and R26). Fed only at the strap ends on
   the north and south edges, the block alone would drop 7.90% on VDD and
