@@ -262,6 +262,16 @@ registers stitched into chain 7 (``fab_clk``, 315 flops) and chain 0
    Power outside register files  16.41 mW      16.5 mW (estimate)
    ============================  ============  ==============
 
+   ``make eco1-checks``: the scan shift through all eight chains (0 wrong
+   bits), every project check (each also failing on its broken input),
+   ``check_eco_frozen`` and the hand-off view checks passed.
+   ``check_eco_lef`` failed: the ECO's abstract has the same pin shapes in
+   another order (VDD and VSS first), obstructions changed on M2 to M6
+   with the wiring, and 7 of release 1.1's 585 M7 obstructions gone (no
+   new one), from released nets whose M7 segments were routed again below
+   M7. Next: hold every net that has M7 wiring, as the frozen clock nets
+   are. The picture ``runs/rse_eco1.png`` is this database's.
+
 Not run in any attempt: ``signoff run signoff/rse_eco1.toml --release``,
 and ``make signoff`` from a clean checkout of the ECO's last commit in one
 piece. The stage's own timing figures (routing rounds, repair) come from its

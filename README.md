@@ -80,23 +80,27 @@ stages kept by their content stamps), `signoff run signoff/rse_eco1.toml
 535, `nets_rerouted` 1,523, SS setup +31.3 ps, FF hold +1.0 ps, cell area
 5,228 um2, clock power 3.85 mW and 16.41 mW outside the register files (an
 estimate), each within the ECO's targets (doc/plan.rst, Targets of ECO 1).
-The project checks and the scan shift through all eight chains passed on
-it. `signoff/rse_eco1_frozen.toml` is that run's table (`make
-eco1-frozen`). Runs signoff-g1 and signoff-h1 (`make signoff` from clean
+The project checks (each also failing on its broken input), the scan shift
+through all eight chains, the frozen-table check and the hand-off view
+checks passed on it; the comparison of its abstract with release 1.1's did
+not (below). `signoff/rse_eco1_frozen.toml` is that run's table (`make
+eco1-frozen`), and `runs/rse_eco1.png` its layout with the 535 added cells
+circled (`make eco1-picture`). Runs signoff-g1 and signoff-h1 (`make signoff` from clean
 clones of bd59433 and 615afa8) rebuilt release 1.1 with SIGNOFF PASS and all
 fifteen checksums of its section below.
 
 Open:
 
-- ECO 1's abstract is not equal to release 1.1's (`check_eco_lef`; on
-  attempt 7's database, against the abstract of run signoff-h1): the pins
-  have the same shapes but come in another order (VDD and VSS first, as the
+- ECO 1's abstract is not equal to release 1.1's (`check_eco_lef`, on
+  attempts 7 and 8 against the abstract of run signoff-h1): the pins have
+  the same shapes but come in another order (VDD and VSS first, as the
   database read back from the ECO's DEF holds its ports), and the
   obstructions differ on M2 to M6, where the abstract draws the wiring that
-  the ECO changed, and on M7, where 9 of release 1.1's 585 obstructions are
-  gone because released nets that had M7 segments were routed again below
-  M7. No new M7 shape appeared. Not yet tried: keeping every net with M7
-  wiring held, and a comparison of the abstracts by pin shapes and M7.
+  the ECO changed, and on M7, where 7 of release 1.1's 585 obstructions are
+  gone on attempt 8 (9 on attempt 7) because released nets that had M7
+  segments were routed again below M7. No new M7 shape appeared. Not yet
+  tried: keeping every net with M7 wiring held, as the frozen clock nets
+  are. So `make eco1-signoff` still fails, on this check alone.
 - ECO 1 has no `make signoff` from a clean checkout of its last commit in
   one piece and no `--release` run, so there is no Release 1.2 section yet.
 - The top cannot drive an interior M7 feed site from its reserved M7 tracks
