@@ -11,6 +11,11 @@ source $::env(RSE_ECO1_PATCH)
 
 read_db $input
 set block [ord::get_db_block]
+# The start database's port order, which the final database keeps
+# (scripts/eco_route_def.py pins)
+set out [open $work/eco1_port_order.txt w]
+puts $out [join [lmap bterm [$block getBTerms] {$bterm getName}] \n]
+close $out
 eco1_read_timing
 foreach corner {slow fast} {
   read_spef -corner $corner $spef

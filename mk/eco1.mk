@@ -102,7 +102,9 @@ $(ECO1_RESULTS)/eco1.done: $(ECO1_STAMP)
 	else \
 	  cp $(ECO1_WORK)/eco1_repaired.def $(ECO1_WORK)/eco1_routed_2.def; \
 	fi
-	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_routed_2.def RSE_ECO1_OUTPUT=$(ECO1_RESULTS)/6_1_fill.odb \
+	python3 scripts/eco_route_def.py pins --def $(ECO1_WORK)/eco1_routed_2.def --nets $(ECO1_WORK)/eco1_port_order.txt \
+	  --out $(ECO1_WORK)/eco1_final.def
+	set -o pipefail; $(ECO1_ENV) RSE_ECO1_DEF=$(ECO1_WORK)/eco1_final.def RSE_ECO1_OUTPUT=$(ECO1_RESULTS)/6_1_fill.odb \
 	  $(OPENROAD_RUN) flow/rse_eco1_fill.tcl 2>&1 | tee $(LOGS)/7_eco1_fill.log
 	cp $(ECO1_FROZEN)/5_route.sdc $(ECO1_FROZEN)/6_1_fill.sdc $(ECO1_FROZEN)/rse_feed_sites.txt $(ECO1_FROZEN)/clock_period.txt \
 	  $(ECO1_RESULTS)/

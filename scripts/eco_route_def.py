@@ -12,7 +12,9 @@ release: the routed nets whose wiring lies next to a violation that the
          clock nets always stay held, and nets of a --keep list unless the
          ECO routed them (--ours) or --release-kept is given; next to a
          violation that such a held net touches, the other nets are
-         released in a wider margin.
+         released in a wider margin. Held nets with M7 wiring stay held
+         too: the abstract draws M7 as real shapes, and a net routed
+         again comes out below M7.
 
 covered: held nets whose M1 or M2 wiring touches a shape of a new cell
          (its pins and obstructions from the cell LEF) join the changed
@@ -21,6 +23,10 @@ covered: held nets whose M1 or M2 wiring touches a shape of a new cell
 shorts:  shapes of a round's nets that touch held wiring of another net, as
          violations in the router's report format. The router passed a via
          whose pad lay on a held wire without reporting it.
+pins:    the PINS statements of a DEF in the order of a list of port names.
+         The database read from a DEF creates its ports in that order, and
+         the abstract lists its pins in the database's order, so the ECO's
+         database keeps the order of the database it started from.
 
 Held nets are not kept as special or fixed nets: the router stopped on the
 first (signal 11 in its net import) and asked for access points on the pins
@@ -32,6 +38,7 @@ Usage:
   eco_route_def.py hold --def PLACED.def --nets CHANGED.txt --lef TECH.lef --out HELD.def
   eco_route_def.py splice --def PLACED.def --routed ROUTED.def --nets CHANGED.txt --out FINAL.def
   eco_route_def.py release --def ROUTED.def --nets OURS.txt --lef TECH.lef --drc ROUTE.rpt [--keep NETS.txt [--release-kept]] --out NEXT.txt
+  eco_route_def.py pins --def ROUTED.def --nets PORTS.txt --out ORDERED.def
 """
 
 import argparse
@@ -327,6 +334,7 @@ def release(arguments):
     kept = read_names(arguments.keep) - ours if arguments.keep else set()
     routed = []
     clocks = set()
+    top_layer = set()
     for statement in split_nets(section(text, "NETS").group(2)):
         if "+ ROUTED" in statement:
             name = net_name(statement)
@@ -334,6 +342,9 @@ def release(arguments):
             # the frozen clock tree keeps its wiring, and with it its skew
             if "+ USE CLOCK" in statement and name not in ours:
                 clocks.add(name)
+            # so do held nets with M7 wiring, which the abstract draws
+            elif name not in ours and any(rect[0] == "M7" for rect in routed[-1][1]):
+                top_layer.add(name)
     grid = grid_of(lambda index, margin: margin)
     near = set()
     refused = set()
@@ -344,7 +355,7 @@ def release(arguments):
             hits |= near_boxes(rect, grid, bucket)
         if not hits:
             continue
-        if name in clocks or (name in kept and not arguments.release_kept):
+        if name in clocks or name in top_layer or (name in kept and not arguments.release_kept):
             refused.add(name)
             kept_boxes |= hits
         else:
@@ -353,7 +364,7 @@ def release(arguments):
     if kept_boxes:
         wide_grid = grid_of(lambda index, margin: wide if index in kept_boxes else None)
         for name, rects in routed:
-            if name in near or name in kept or name in clocks:
+            if name in near or name in kept or name in clocks or name in top_layer:
                 continue
             if any(near_boxes(rect, wide_grid, bucket) for rect in rects):
                 widened.add(name)
@@ -363,8 +374,23 @@ def release(arguments):
     Path(arguments.out).write_text("\n".join(sorted(chosen)) + "\n")
     print(f"eco_route_def: {len(violations)} violations, {against} against held wiring, {len(chosen)} nets to route again "
           f"({len(chosen & ours)} routed by the ECO before, {len(chosen - ours)} released held nets, "
-          f"{len(widened)} of them in the wider margin), {len(refused & clocks)} frozen clock nets and "
-          f"{len(refused - clocks)} hold-critical nets kept")
+          f"{len(widened)} of them in the wider margin), {len(refused & clocks)} frozen clock nets, "
+          f"{len(refused & top_layer)} nets with M7 wiring and {len(refused - clocks - top_layer)} hold-critical nets kept")
+
+
+def pins(arguments):
+    text = Path(arguments.def_file).read_text()
+    order = [line.strip() for line in Path(arguments.nets).read_text().splitlines() if line.strip()]
+    match = section(text, "PINS")
+    statements = {net_name(statement).replace("\\", ""): statement for statement in split_nets(match.group(2))}
+    if len(order) != len(set(order)) or set(order) != set(statements):
+        fail(f"{arguments.nets} names {len(set(order))} ports, {arguments.def_file} has {len(statements)}; "
+             f"not in both: {sorted(set(order) ^ set(statements))[:5]}")
+    body = "".join(statements[name] for name in order)
+    start, end = match.span()
+    moved = sum(1 for index, name in enumerate(statements) if order[index] != name)
+    Path(arguments.out).write_text(text[:start] + f"PINS {len(order)} ;\n{body}END PINS\n" + text[end:])
+    print(f"eco_route_def: {len(order)} pins in the start database's order, {moved} moved")
 
 
 def grid_index(rects, bucket=2000):
@@ -458,8 +484,10 @@ def covered(arguments):
     widths = layer_widths(arguments.lef)
     vias = lef_vias(arguments.lef)
     more = set()
+    statements = {}
     for statement in split_nets(section(text, "NETS").group(2)):
         name = net_name(statement)
+        statements[name] = statement
         if name in changed or "+ ROUTED" not in statement:
             continue
         # a net that connects to a new cell was routed with it in place
@@ -469,6 +497,10 @@ def covered(arguments):
         if any(touching(rect, shapes, grid) for rect in wiring_rects(statement, widths, vias) if rect[0] in ("M1", "M2")):
             more.add(name)
     Path(arguments.out).write_text("\n".join(sorted(changed | more)) + "\n")
+    top = sorted(name for name, statement in statements.items()
+                 if name in changed | more and any(rect[0] == "M7" for rect in wiring_rects(statement, widths, vias)))
+    print(f"eco_route_def: {len(top)} of the nets to route have M7 wiring, which they lose" +
+          (f": {', '.join(top[:8])}" if top else ""))
     print(f"eco_route_def: {len(added)} new cells, {len(more)} held nets whose wiring touches one join "
           f"the {len(changed)} changed nets" + (f": {', '.join(sorted(more)[:8])}" if more else ""))
 
@@ -519,7 +551,7 @@ def near_boxes(rect, grid, bucket):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["hold", "splice", "release", "covered", "shorts"])
+    parser.add_argument("step", choices=["hold", "splice", "release", "covered", "shorts", "pins"])
     parser.add_argument("--cells", help="covered: the stage's change list")
     parser.add_argument("--cell-lef", nargs="+", help="covered: LEFs of the cells")
     parser.add_argument("--drc")
@@ -543,6 +575,8 @@ def main():
         if not arguments.lef or not arguments.drc:
             fail("release needs --lef and --drc")
         release(arguments)
+    elif arguments.step == "pins":
+        pins(arguments)
     elif arguments.step == "hold":
         if not arguments.lef:
             fail("hold needs --lef")
