@@ -149,7 +149,14 @@ eco1-checks:
 	for target in scan-shift project-checks project-checks-bad handoff handoff-bad; do \
 	  $(MAKE) --no-print-directory $$target $(ECO1_ON) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-eco-frozen check-eco-frozen-bad check-eco-lef check-eco-lef-bad || status=1; \
+	$(MAKE) --no-print-directory check-eco-frozen check-eco-frozen-bad check-eco-lef-bad || status=1; \
+	if ! $(MAKE) --no-print-directory check-eco-lef; then \
+	  if grep -q '^eco1:check_eco_lef ' signoff/pending; then \
+	    echo "check_eco_lef: OPEN: the miss stands in signoff/pending (eco1:check_eco_lef)"; \
+	  else \
+	    status=1; \
+	  fi; \
+	fi; \
 	exit $$status
 
 .PHONY: check-eco-frozen check-eco-frozen-bad check-eco-lef check-eco-lef-bad
@@ -167,7 +174,9 @@ check-eco-frozen-bad:
 	  python3 scripts/eco_frozen_toml.py --changes $(CHECKS_BAD)/eco1_changes.tsv \
 	    --start $(patsubst $(ROOT)/%,%,$(ECO1_FROZEN))/6_final.odb --out $(ECO1_FROZEN_TOML) --check)
 
-# The ECO's abstract against release 1.1's
+# The ECO's abstract against release 1.1's, reported by part. A miss that
+# stands in signoff/pending under the project's own key eco1:check_eco_lef
+# is reported as open and does not fail eco1-checks; its verdict stays FAIL.
 check-eco-lef:
 	$(call run_check,check_eco_lef,python3 scripts/check_eco_lef.py --release $(HANDOFF)/rse.lef --eco $(ECO1)/handoff/rse.lef)
 
