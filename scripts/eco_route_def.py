@@ -498,8 +498,8 @@ def covered(arguments):
             more.add(name)
     Path(arguments.out).write_text("\n".join(sorted(changed | more)) + "\n")
     top = sorted(name for name, statement in statements.items()
-                 if name in changed | more and any(rect[0] == "M7" for rect in wiring_rects(statement, widths, vias)))
-    print(f"eco_route_def: {len(top)} of the nets to route have M7 wiring, which they lose" +
+                 if name in more and any(rect[0] == "M7" for rect in wiring_rects(statement, widths, vias)))
+    print(f"eco_route_def: {len(top)} of the held nets that join have M7 wiring, which they lose" +
           (f": {', '.join(top[:8])}" if top else ""))
     print(f"eco_route_def: {len(added)} new cells, {len(more)} held nets whose wiring touches one join "
           f"the {len(changed)} changed nets" + (f": {', '.join(sorted(more)[:8])}" if more else ""))
