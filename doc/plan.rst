@@ -1158,7 +1158,9 @@ then works on the routed release 1.1 database:
    paths (below 10 ps at FF in release 1.1) stay held for five rounds, with
    the other nets within 0.4 um of a violation that they touch released in
    their place. Frozen clock nets are never routed again, so that the
-   tree's skew stays as it was. Held nets whose M1 or M2 wiring touches a
+   tree's skew stays as it was, and neither are held nets with M7 wiring,
+   since the abstract draws M7 as the real shapes and a net routed again
+   comes out on M2 to M6. Held nets whose M1 or M2 wiring touches a
    new cell's pins or obstructions are routed with the changed nets, and
    any shape of a round's nets that touches held wiring counts as a
    violation, since the router left such shorts unreported. Up to ten rounds; the last must end clean. Routing the
@@ -1183,6 +1185,10 @@ then works on the routed release 1.1 database:
    every cell swap (a crash in the router's database callback), with
    placement parasitics as well. The delay cells are legalized, and their
    nets are routed in rounds the same way around the first step's wiring.
+#. The final DEF's pins are put in the order of the start database's ports
+   (``eco_route_def.py pins``): a database read from a DEF creates its ports
+   in the DEF's order, which lists VDD and VSS first, and the abstract lists
+   its pins in the database's order.
 #. Fill goes back into the gaps, and the flow's final report extracts the
    database and writes the netlist, SPEF and GDS.
 

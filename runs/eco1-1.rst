@@ -272,6 +272,76 @@ registers stitched into chain 7 (``fab_clk``, 315 flops) and chain 0
    M7. Next: hold every net that has M7 wiring, as the frozen clock nets
    are. The picture ``runs/rse_eco1.png`` is this database's.
 
+9. The same clean clone brought to commit ff9c898 by ``git pull``: held nets
+   with M7 wiring are never routed again, and the final DEF's pins stand in
+   the start database's order. Same commands as attempt 8 (the first run of
+   this attempt, from 7c813cb, stopped in ``eco_route_def.py covered`` on
+   an index error, which ff9c898 mends):
+
+   ============================  =======================================
+   Step                          Result
+   ============================  =======================================
+   First routing                 750 nets, 137 violations; 520, 1; 11, 0
+                                 (1,100 nets; in round 2, 28 frozen clock
+                                 nets and 3 nets with M7 wiring kept)
+   Extracted, own session        SS setup -107.4 ps, FF hold -2.0 ps
+   Setup repair                  38 new cells to SLVT, SS +31.2 ps
+   Hold repair                   34 delay cells (floor 1 ps)
+   Second routing                68 nets, 0 violations in one round
+   Fill                          41,589 fill cells
+   ============================  =======================================
+
+   ``SIGNOFF PASS rse_eco1: 28 passed; not applicable: lock, antenna,
+   rebuilt, levels, faults, record`` (record wrote its rows; every figure
+   lies within 1% of attempt 8's rows). ``make eco1-frozen`` wrote the
+   same table as attempt 8's. The command's figures:
+
+   ============================  ============  ============  ==============
+   Figure                        Attempt 8     Attempt 9     Target
+   ============================  ============  ============  ==============
+   ``cells_moved``               0             0             0
+   ``cells_added``               535           531           650
+   ``cells_removed``             390           390
+   ``cells_resized``             0             0
+   ``nets_rerouted``             1,523         1,520         1,650
+   SS setup                      +31.3 ps      +31.2 ps      +20 ps
+   FF hold                       +1.0 ps       +1.0 ps       0
+   Cell area                     5,228.0 um2   5,227.8 um2   5,400 um2
+   Clock power                   3.85 mW       3.85 mW       4.0 mW
+   Power outside register files  16.41 mW      16.41 mW      16.5 mW (estimate)
+   M7 wire                       769 um        815.9 um      (release 1.1: 858.4 um)
+   ============================  ============  ============  ==============
+
+   ``make eco1-checks``: the scan shift through all eight chains, every
+   project check (each also failing on its broken input; 1,376 hold-repair
+   cells by ``check_release_targets``), ``check_eco_frozen`` and the
+   hand-off view checks passed. ``check_eco_lef`` failed again, by part:
+
+   ====================  ==============  ==============
+   Part                  Attempt 8       Attempt 9
+   ====================  ==============  ==============
+   Header                equal           equal
+   Pins, shapes          equal           equal
+   Pins, order           differs         equal
+   M1 obstructions       equal           equal
+   M2 to M6              differ          differ (75 to 523 rectangles a
+                                         layer only in the release's)
+   M7 obstructions       578 of 585,     583 of 585,
+                         none new        none new
+   ====================  ==============  ==============
+
+   The two M7 obstructions still gone belong to ``net4778`` (the scan
+   enable of 20 flops, 42.4 um on M7) and ``net3661``, two nets whose pins
+   the ECO changed (``u_cdc.core_ctrl[2]`` joins the first, ``_38052_``
+   leaves the second), so that they lost their wiring and were routed
+   again on M2 to M6. They are also the 42.5 um of M7 wire that the
+   command's figure lacks against release 1.1, which attempt 8 left
+   unexplained. On M2 to M6 the abstract draws every wire's own shape,
+   bloated; the 390 removed cells' nets take their shapes with them, so no
+   routing of the changed nets gives release 1.1's obstructions there. The
+   miss stands in ``signoff/pending`` (``eco1:check_eco_lef``). The picture
+   ``runs/rse_eco1.png`` is this database's.
+
 Not run in any attempt: ``signoff run signoff/rse_eco1.toml --release``,
 and ``make signoff`` from a clean checkout of the ECO's last commit in one
 piece. The stage's own timing figures (routing rounds, repair) come from its
