@@ -424,12 +424,16 @@ checks are run by ``make eco1-signoff`` on the ECO's database (plan, ECO 1).
        real shapes, so the LEF changes although no port moved.
      - minor
      - The changed nets are routed on M2 to M6, clocks on M4 to M6, so no
-       new wiring reaches M7, and every other net keeps its wiring. The
-       ECO's abstract is compared with release 1.1's.
-     - ``check_eco_lef`` in ``make eco1-signoff``. On attempt 7 of run
-       eco1-1 it failed: no new M7 shape, but 9 M7 obstructions gone,
-       the pins in another order and the lower layers' obstructions
-       changed with the wiring (open, README Status).
+       new wiring reaches M7; every other net keeps its wiring, and held
+       nets with M7 wiring are never routed again. The final database
+       keeps the start's port order. The ECO's abstract is compared with
+       release 1.1's, part by part.
+     - ``check_eco_lef`` in ``make eco1-signoff``. On attempt 9 of run
+       eco1-1: no new M7 shape, header and pins (shapes and order) equal,
+       583 of 585 M7 obstructions kept (the two gone are on nets whose
+       pins the ECO changed), M2 to M6 changed with the wiring. The check
+       fails, and the miss stands in ``signoff/pending`` with its cause
+       (open, README Status).
    * - E5
      - The hold-repair target of release 1.1 is a project check
        (``check_release_targets``), which the ECO's list of checks left out,

@@ -342,9 +342,13 @@ registers stitched into chain 7 (``fab_clk``, 315 flops) and chain 0
    miss stands in ``signoff/pending`` (``eco1:check_eco_lef``). The picture
    ``runs/rse_eco1.png`` is this database's.
 
-Not run in any attempt: ``signoff run signoff/rse_eco1.toml --release``,
-and ``make signoff`` from a clean checkout of the ECO's last commit in one
-piece. The stage's own timing figures (routing rounds, repair) come from its
-OpenROAD session with the extraction rules of the flow; the figures of
-attempts 6 to 8 marked as sign-off's come from the command. Every figure
+After attempt 9, in its clone brought to ced8daf (the pending row only
+changed), ``signoff run signoff/rse_eco1.toml --release -j 4`` on its
+database gave ``SIGNOFF PASS rse_eco1: 29 passed``, the record check
+comparing 21 items with attempt 8's rows. ``make signoff`` from a clean
+checkout of ff9c898 in one piece is run signoff-i1 (runs/signoff-i1.rst),
+whose ECO stage gave attempt 9's result again. The stage's own timing
+figures (routing rounds, repair) come from its OpenROAD session with the
+extraction rules of the flow; the figures of attempts 6 to 9 marked as
+sign-off's come from the command. Every figure
 through a register file is an estimate (typical-only views).

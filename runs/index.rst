@@ -188,13 +188,21 @@ cells without macros, taps or fill.
      - 0
      - 5,217
    * - `eco1-1 <eco1-1.rst>`_
-     - ECO 1 stage on the release 1.1 database, eight attempts; attempt 8 (47b76af) SIGNOFF PASS rse_eco1 with --record
-     - +31.3 (attempt 8, sign-off)
+     - ECO 1 stage on the release 1.1 database, nine attempts; attempts 8 (47b76af) and 9 (ff9c898) SIGNOFF PASS rse_eco1, abstract not equal to release 1.1's
+     - +31.2 (attempt 9, sign-off)
      - 0
-     - +1.0 (FF, attempt 8, sign-off)
+     - +1.0 (FF, attempt 9, sign-off)
      - n/a (no global routing)
-     - 0 (attempt 8, sign-off's drc and routing)
+     - 0 (attempt 9, sign-off's drc and routing)
      - 5,228
+   * - `signoff-i1 <signoff-i1.rst>`_
+     - release 1.2: make signoff from a clean clone of ff9c898, SIGNOFF PASS rse and rse_eco1; release 1.1's fifteen checksums equal; abstract comparison open
+     - +53.1 (rse), +31.2 (rse_eco1)
+     - 0
+     - +1.1, +1.0 (FF)
+     - n/a
+     - 0
+     - 5,217, 5,228
    * - `signoff-h1 <eco1-1.rst>`_
      - release 1.1 rebuilt by make signoff from a clean clone of 615afa8 (SIGNOFF PASS, fifteen checksums equal); ECO part stopped
      - +53.1

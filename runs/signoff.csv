@@ -20,17 +20,17 @@ rse_eco1,bench_latency_cycles,9
 rse_eco1,bench_report_all_events_per_kcycle,1000
 rse_eco1,bench_report_all_latency_cycles,9
 rse_eco1,bench_report_all_reports_per_kcycle,1000
-rse_eco1,cell_area_um2,5227.99
+rse_eco1,cell_area_um2,5227.76
 rse_eco1,core_area_um2,20720.4
 rse_eco1,die_area_um2,21751.5
 rse_eco1,excepted_endpoints,878
 rse_eco1,exceptions,15
-rse_eco1,hold_slack_ns,0.001005
-rse_eco1,logic_power_mw,16.4085
+rse_eco1,hold_slack_ns,0.001013
+rse_eco1,logic_power_mw,16.4079
 rse_eco1,max_delays_ns,0.941
 rse_eco1,period_ns,0.941
-rse_eco1,power_mw,189.276
-rse_eco1,setup_slack_ns,0.031277
+rse_eco1,power_mw,189.275
+rse_eco1,setup_slack_ns,0.031231
 rse_eco1,synth_cells,29899
 rse_eco1,timed_endpoints,34572
-rse_eco1,wire_length_um,253578
+rse_eco1,wire_length_um,253624
