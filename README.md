@@ -77,9 +77,10 @@ doc/plan.rst, ECO 1) made on its routed database. Run signoff-i1, `make
 signoff THREADS=8` from a clean clone of ff9c898 with an empty build folder
 and HOME, rebuilt release 1.1 with `SIGNOFF PASS rse` and the fifteen
 checksums of the Release 1.1 section, ran the ECO stage and gave `SIGNOFF
-PASS rse_eco1`, each unedited. Every project check passed on both
-databases, except the comparison of ECO 1's abstract with release 1.1's
-(runs/signoff-i1.rst). ECO 1 meets every locked limit, release
+PASS rse_eco1`, each unedited; on its results, `signoff run --release`
+gave SIGNOFF PASS for both configurations, after `--record` had written ECO
+1's rows. Every project check passed on both databases, except the
+comparison of ECO 1's abstract with release 1.1's (runs/signoff-i1.rst). ECO 1 meets every locked limit, release
 1.1's targets and its own targets but one: its abstract is not equal to
 release 1.1's (open, below; `signoff/pending`, `eco1:check_eco_lef`).
 
