@@ -1224,6 +1224,13 @@ every frozen cell is locked while the new cells are legalized. The abstract
 must stay equal, because a new M7 wire on a free track would draw a new
 obstruction in it.
 
+Run signoff-i1 met every target above but the abstract: 531 cells added,
+0 moved, 1,520 nets rerouted. Its abstract has release 1.1's header, pins
+and M1, and 583 of its 585 M7 obstructions with none new, but M2 to M6
+differ: the abstract draws each wire there as its own bloated shape, and
+the wiring of the removed cells' nets goes with them. The miss stands in
+``signoff/pending`` (runs/eco1-1.rst, attempts 8 and 9).
+
 Tests of ECO 1
 --------------
 
