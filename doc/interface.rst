@@ -272,9 +272,10 @@ never depends on ``*_evt_valid`` in the same cycle. The block samples
 ``*_evt_data`` at the acceptance edge and places no other rule on the sender:
 valid may fall and data may change in any cycle without a handshake.
 
-Ready is high in the cycle after edge k when, at edge k, the core's copy of
-the port's enable bit (CTRL) was 1, the clear after a core reset had ended,
-and the port's input buffer held at most one event after the edge. A port
+Ready is high in the cycle after edge k when the core's copy of the port's
+enable bit (CTRL) held before edge k was 1 and, at edge k, the clear after a
+core reset had ended and the port's input buffer held at most one event after
+the edge. A port
 whose stages are all empty accepts an event at every edge. A port whose grants
 have stopped accepts four more events and then holds ready low until its head
 is granted. Clearing an enable bit closes the port only. The events already
@@ -356,12 +357,15 @@ The core keeps its own copy of CTRL and EPOCH_LEN, reset to the same values,
 and receives the fabric's registers over a continuous crossing. STATUS, EPOCH
 and the counters come from a snapshot of the core that crosses the other way
 continuously. With both clocks at their functional periods, the *crossing
-bound* is 64 core cycles:
+bound* is 64 core cycles. At other clock ratios within the limit that the
+integration notes give (each frequency at least 3/16 of the other) it is 16
+cycles of each clock.
 
 * a write's value is in the core's copy within the crossing bound after the
   write lands at F + 1,
 * a read returns a snapshot taken within the crossing bound before its data
-  phase.
+  phase, except that until 16 ``fab_clk`` cycles plus the crossing bound after
+  ``ahb_hresetn`` rises it may return a snapshot loaded before that reset.
 
 Reading a counter's LO register latches the HI bits of the same snapshot
 value, so LO followed by HI gives one consistent 48-bit count. EVENTS =
@@ -425,7 +429,9 @@ After a core reset the counters, the sequence number and the epoch number are
 0, generation 0 is active, the round-robin pointer names ingress and the
 acceptance counter is 0. The fabric's registers keep their values. The core
 captures configuration from edge E1 + 18 on, 16 edges after its logic leaves
-reset, and holds the fabric's values again before C. The first epoch
+reset, and holds the fabric's values again before C, or from the fabric's
+first transfer when a fabric reset ended less than 16 ``fab_clk`` cycles plus
+the crossing bound before C. The first epoch
 therefore ends with a swap at C + max(EPOCH_LEN, 256), with the EPOCH_LEN that
 the fabric held at least the crossing bound before C. The fabric's view is
 stale within four ``fab_clk`` cycles of the first ``core_clk`` edge in reset,
@@ -559,7 +565,8 @@ loaded by the sender.
        after its wait. P2: the fabric has either seen the acknowledge and
        sends again, or not, and the core captures the same bundle again. The
        core holds the fabric's values within 16 core cycles plus the crossing
-       bound after leaving reset, so before C.
+       bound after leaving reset, so before C, except after a fabric reset
+       that ended shortly before C (see Core reset).
    * - Snapshot (core to fabric)
      - core (sender)
      - The fabric's view becomes stale in every phase. In P1 the fabric may

@@ -105,8 +105,9 @@ because the report FIFO is full, while egress holds E1 in ``head`` and E2 with
 message M behind it. Ingress then accepts X, also with message M. When grants
 resume, E1 is granted first as the older head. In the next cycle E2 and X are
 both heads with equal messages, so they are merged and the report carries E2,
-the older copy. With both pipelines at full rate every pair of heads has
-equal tags, so the grant alternates as a plain round robin. Every rule follows
+the older copy. With both pipelines at full rate the ports settle into
+accepting on alternate pairs of edges, so the heads' tags differ and the
+grants go by age, two from each port in turn. Every rule follows
 from port timing, so the testbench can predict the order exactly.
 
 
@@ -591,8 +592,9 @@ Filter                          both generations cleared by C              unaff
 Counters, sequence number       0                                          unaffected
 Epoch number, active gen        0, generation 0                            unaffected
 Core copy of CTRL, EPOCH_LEN    defaults, then the fabric's values, which  kept until the first transfer after the
-                                arrive during the clear                    fabric's wait, which carries the defaults
-                                                                           or whatever software has written since
+                                arrive during the clear, or with the       fabric's wait, which carries the defaults
+                                fabric's first transfer after a fabric     or whatever software has written since
+                                reset that ended shortly before C
 Fabric registers                kept                                       CTRL, EPOCH_LEN to defaults, HI latches 0
 Fabric view of counters         0 with CLEAR_BUSY = 1 until the first      0 with CLEAR_BUSY = 1 until the first
                                 snapshot after C                           snapshot after the reset
