@@ -89,12 +89,16 @@ checkout (``make signoff``).
        high. The event is handed over at the edge where the input buffer is
        reset, so it is accepted while the logic is in reset and lost.
      - serious
-     - The ready outputs and ``rpt_valid`` are their flops ANDed with the
-       reset synchronizer's output, which falls with ``core_rst_n``. Events
-       accepted before are lost and counted nowhere, as specified.
+     - The reset synchronizer samples both edges of ``core_rst_n``. The
+       ready outputs and ``rpt_valid`` are their flops ANDed with its output,
+       so they fall after edge A1 + 1, one edge before the core logic enters
+       reset, and change only at ``core_clk`` edges. Events accepted before
+       are lost and counted nowhere, as specified.
      - ``test=core_reset`` (valid held high on both ports through each of
        five resets, no handshake in reset, an event accepted at the first edge
-       after the clear).
+       after the clear), ``test=core_reset_phase`` (``core_rst_n`` lowered at
+       several offsets between edges during traffic with a report waiting;
+       the three outputs change only at edges).
    * - R6
      - A 96 nm blockage on each reserved M7 track is wide metal to the router
        (72 nm spacing), which leaves the free tracks beside it unusable, so no

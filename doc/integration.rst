@@ -183,8 +183,12 @@ Port             Requirement at the boundary
 ``core_clk``     941 ps (1.0625 GHz). Also clocks all 20 macros, ungated.
 ``fab_clk``      2.5 ns (400 MHz), asynchronous to ``core_clk``. Each frequency must be at
                  least 3/16 of the other, which the crossings' waits after reset need.
-``core_rst_n``   active low, may be asserted asynchronously, synchronized inside by two
-                 flops. ``core_clk`` must run for at least four cycles while it is low.
+``core_rst_n``   active low, may change at any time, synchronized inside by two flops for
+                 assertion and release alike, so the core reset, ``*_evt_ready`` and
+                 ``rpt_valid`` change only at ``core_clk`` edges. ``core_clk`` must run for
+                 at least four cycles while it is low. At power-up these outputs are
+                 unknown until the second ``core_clk`` edge with ``core_rst_n`` low, so
+                 the neighbours must be held in reset or ignore them until then.
 ``ahb_hresetn``  the AHB HRESETn, active low, released synchronously to ``fab_clk`` and
                  timed as an AHB input (1.25 ns). It has no synchronizer inside.
 ``scan_en``,     0 in functional use. In ``shift`` both clocks run at 10 ns with both at 1,

@@ -54,7 +54,7 @@ mode.
      - west
      - M4
      - 425 ps
-     - flop ANDed with the core reset synchronizer's output
+     - flop ANDed with the synchronized core reset, also a flop
    * - ``ig_evt_data``
      - in
      - 192
@@ -94,7 +94,7 @@ mode.
      - south
      - M5
      - 375 ps
-     - flop ANDed with the core reset synchronizer's output
+     - flop ANDed with the synchronized core reset, also a flop
    * - ``rpt_ready``
      - in
      - 1
@@ -182,7 +182,8 @@ mode.
      - north
      - M5
      - 470 ps
-     - active low, asserted asynchronously, synchronized inside
+     - active low, may change at any time, synchronized inside for assertion
+       and release
    * - ``fab_clk``
      - in
      - 1
@@ -224,9 +225,9 @@ mode.
      - 470 ps
      - tied low in the RTL, driven by the chains after stitching
 
-The ready outputs and ``rpt_valid`` go low as soon as ``core_rst_n`` falls,
-without a clock edge, and stay low while the core logic behind them is in
-reset.
+The ready outputs and ``rpt_valid`` change only just after ``core_clk`` edges.
+A core reset lowers them one edge before the core logic behind them enters
+reset, and they stay low while it is in reset (see Core reset).
 
 
 Formats
@@ -304,9 +305,9 @@ Report port
 ``rpt_valid`` and ``rpt_data`` are registered and never depend on
 ``rpt_ready`` in the same cycle. Once ``rpt_valid`` is high it stays high, and
 ``rpt_data`` stays constant, until the report is accepted. The one exception is
-a core reset, which lowers ``rpt_valid`` at once and loses the report. After an
-acceptance at edge k the next report may be presented from edge k, so reports
-can leave at one per cycle.
+a core reset, which lowers ``rpt_valid`` after edge A1 + 1 (see Core reset) and
+loses the report. After an acceptance at edge k the next report may be
+presented from edge k, so reports can leave at one per cycle.
 
 Reports leave in the grant order of their lookups, none is lost, duplicated or
 reordered, and only misses produce reports while CTRL.REPORT_ALL is 0 (see
@@ -411,19 +412,27 @@ Resets
 Core reset
 ----------
 
-Let E1 be the first ``core_clk`` edge at which ``core_rst_n`` is sampled high
-by the first flop of the core reset synchronizer. The testbench releases
-``core_rst_n`` away from the clock edge, so E1 is the next edge. The core leaves
-reset at E1 + 2, clears both filter generations, and the clear ends at edge
+Both edges of ``core_rst_n`` pass the core reset synchronizer, two flops on
+``core_clk``. Let A1 be the first ``core_clk`` edge at which its first flop
+samples ``core_rst_n`` low, and E1 the first edge at which it samples
+``core_rst_n`` high again. The testbench changes ``core_rst_n`` away from the
+clock edge, so A1 and E1 are the next edges after the change.
+
+The core logic is in reset at every edge from A1 + 2 to E1 + 1. ``*_evt_ready``
+and ``rpt_valid`` fall just after edge A1 + 1, so no event is accepted and no
+report is taken at an edge at which the core logic is in reset. Handshakes at
+A1 and A1 + 1 complete as usual. An event accepted at A1 + 1 or earlier and
+not yet reported is lost and counted nowhere. ``core_clk`` must run for at
+least four cycles while ``core_rst_n`` is low. At power-up the three outputs
+are unknown until edge A1 + 1 of the first core reset.
+
+The core leaves reset at E1 + 2, clears both filter generations, and the clear
+ends at edge
 
 ``C = E1 + 130``.
 
-``*_evt_ready`` is low from the moment ``core_rst_n`` falls until C, and high
-after C if the port is enabled, so the first event can be accepted at C + 1.
-``rpt_valid`` is low from the moment ``core_rst_n`` falls until the first report
-after C. ``core_clk`` must run for at least four cycles while ``core_rst_n`` is
-low. An event accepted before ``core_rst_n`` fell and not yet reported is lost
-and counted nowhere.
+``*_evt_ready`` is high after C if the port is enabled, so the first event can
+be accepted at C + 1. ``rpt_valid`` stays low until the first report after C.
 
 After a core reset the counters, the sequence number and the epoch number are
 0, generation 0 is active, the round-robin pointer names ingress and the
@@ -434,8 +443,8 @@ first transfer when a fabric reset ended less than 16 ``fab_clk`` cycles plus
 the crossing bound before C. The first epoch
 therefore ends with a swap at C + max(EPOCH_LEN, 256), with the EPOCH_LEN that
 the fabric held at least the crossing bound before C. The fabric's view is
-stale within four ``fab_clk`` cycles of the first ``core_clk`` edge in reset,
-and stays stale until at most the crossing bound after C.
+stale within four ``fab_clk`` cycles of edge A1 + 2, and stays stale until at
+most the crossing bound after C.
 
 Fabric reset
 ------------
@@ -524,9 +533,10 @@ is free, the testbench must accept either outcome listed.
      - The port follows the new enable within the crossing bound after the
        write lands. Events accepted before then are processed.
    * - A core reset in mid-traffic
-     - No event is accepted and no report offered while the core logic is in
-       reset. Events accepted and not reported are lost and counted nowhere.
-       The first event can be accepted at C + 1.
+     - Handshakes go on until A1 + 1. No event is accepted and no report
+       taken at an edge at which the core logic is in reset (A1 + 2 to
+       E1 + 1). Events accepted and not reported are lost and counted
+       nowhere. The first event can be accepted at C + 1.
    * - A fabric reset in mid-traffic
      - Traffic goes on and every report is produced as if no reset had
        happened, except that a configuration change follows the fabric's new

@@ -208,8 +208,9 @@ it is empty or freed, ``h1`` takes the front of the buffer if it is empty or
 moving, and the buffer pops what moves and pushes an accepted event. The port's
 ready is a flop. It is set for the next cycle when the pipeline is enabled
 (CTRL), the core is not clearing, and the buffer will hold at most one entry
-after the edge. The port sees that flop ANDed with the core reset
-synchronizer's output. One pipeline alone is therefore accepted at one event a
+after the edge. The port sees that flop ANDed with the synchronized core
+reset, itself a flop, so the port changes only at clock edges and falls one
+edge before the stage enters reset. One pipeline alone is therefore accepted at one event a
 cycle, and a stalled pipeline holds four events before its ready falls.
 
 Throughput and latency
@@ -572,10 +573,14 @@ showing the old counters and an idle clear after a core reset alone.
 Resets
 ======
 
-Each domain has its own reset. ``core_rst_n`` is asserted asynchronously and
-passes ``u_core_reset``, a two-flop synchronizer with asynchronously reset
-flops, whose output is the synchronous reset of every other core flop (payload
-registers have none). ``ahb_hresetn`` is the AHB HRESETn, released
+Each domain has its own reset. ``core_rst_n`` may change at any time and
+passes ``u_core_reset``, a two-flop synchronizer for assertion and release
+alike, whose output is the synchronous reset of every other core flop (payload
+registers have none). A core reset therefore acts only at ``core_clk`` edges:
+with A1 the first edge at which the synchronizer samples ``core_rst_n`` low,
+the ready outputs and ``rpt_valid`` fall after edge A1 + 1 and the core logic
+is in reset from A1 + 2 (``doc/interface.rst``, Core reset), so no neighbour
+sees a port change between edges. ``ahb_hresetn`` is the AHB HRESETn, released
 synchronously to ``fab_clk`` by the chip and used directly as the synchronous
 reset of every fabric flop, so the AHB slave leaves reset at the same edge as
 its master. The core clock must run for at least four cycles while
@@ -584,8 +589,9 @@ its master. The core clock must run for at least four cycles while
 ==============================  =========================================  =========================================
 Item                            Core reset alone                           Fabric reset alone
 ==============================  =========================================  =========================================
-``*_evt_ready``, ``rpt_valid``  fall at once, as ``core_rst_n`` falls,     unaffected
-                                ready rises again at C
+``*_evt_ready``, ``rpt_valid``  fall after edge A1 + 1, an edge before    unaffected
+                                the logic enters reset; ready rises
+                                again at C
 Events accepted, not reported   lost and counted nowhere                   unaffected, traffic goes on
 Pipeline, FIFO, pointer, tags   emptied, pointer to ingress                unaffected
 Filter                          both generations cleared by C              unaffected
@@ -628,8 +634,7 @@ loads the port's data at every edge while ready is high, whether or not an
 event is handed over, and the write pointer and the entry count move only on
 a handshake.
 
-The synchronizers are ``u_core_reset`` (two flops with asynchronous reset, not
-scanned) and one ``rse_sync`` on each of the four handshake signals and the
+The synchronizers are ``u_core_reset`` (two flops, not scanned) and one ``rse_sync`` on each of the four handshake signals and the
 clear level. Every other flop uses a synchronous reset or none, so every other
 flop can be a scan flop.
 
@@ -1246,6 +1251,81 @@ which the word already holds). Both stay listed here as weaknesses of the
 bench; the equivalence check of the ECO's sign-off compares the layout with
 the patched RTL's synthesis, not with the specification.
 
+ECO 2: core reset synchronized on assertion
+===========================================
+
+ECO 2 makes the core reset act only at ``core_clk`` edges. The event ports'
+ready outputs and ``rpt_valid`` are sampled by the neighbours' own
+``core_clk`` flops, which a core reset of this block does not reset, so they
+must never change between edges. The first flop of ``u_core_reset`` now
+samples ``core_rst_n`` at its D pin, for assertion and release alike, the
+second takes the first, and neither has an asynchronous reset. The ports fall after edge A1 + 1 and the core logic
+is in reset from A1 + 2, as specified in the interface description (Core
+reset). The release is as before, so C = E1 + 130 holds.
+
+The frozen design is release 1.2, ECO 1's database. Its sources stay as they
+are. The change is a patch set in ``eco/eco2`` that ``make eco2`` applies to a
+copy under ``build/eco2/src``, after ECO 1's patches:
+
+* ``rse_reset_sync`` has two plain flops, ``meta`` taking ``rst_n_in`` and
+  ``synced`` taking ``meta``. The test-mode bypass is unchanged.
+* In ``func.sdc`` the pin is still bounded to one core period with no hold
+  check, now because the first flop is a synchronizer. ``shift.sdc`` drops
+  the false path to the flops' reset pins, which no longer see the pin. The
+  pin reaches the first flop's D as data there, timed like any shift input.
+* The bench's model enters reset at A1 + 2, accepts handshakes at A1 and
+  A1 + 1, and counts the stale window from A1 + 2. The new run
+  ``test=core_reset_phase`` is described under Verification.
+
+How ECO 2 is made
+-----------------
+
+The change needs no new cell. Each synchronizer flop is a ``DFFASRHQNx1``
+whose set pin holds a tie-high cell of its own, and the first flop's D pin
+holds another. The stage ``flow/rse_eco2.tcl`` moves the first flop's D pin
+to the ``core_rst_n`` net that fed both reset pins (after the port's input
+buffer and two hold buffers that release 1.1 added for the reset pins'
+removal check), moves its reset pin
+to the tie-high net that its D pin left, and moves the second flop's reset pin
+to its set pin's tie-high net. A flop with both asynchronous pins held high
+is a plain flop, so every cell keeps its master and place. The three rewired
+nets lose their wiring and are routed in one session around the held wiring
+of every other net, as in ECO 1 (``flow/rse_eco2_route.sh``), and the step
+fails on any violation. The routed DEF is extracted, and
+``flow/rse_eco2_timing.tcl`` reports the paths through the synchronizer and
+fails on any setup or hold miss at SS or FF, since there is no cell to repair
+with. The pins are put back in the start database's order, and the flow's
+final report writes the netlist, SPEF and GDS.
+
+The sign-off configuration ``signoff/rse_eco2.toml`` reads the patched
+constraints and the patched RTL's synthesis. Its equivalence check compares
+the layout's ``DFFASRHQNx1`` cells with the plain flops that synthesis makes
+of the patched RTL. Its frozen table keeps the placement and the base layers
+(every cell, fill included, in its place) against release 1.2's database.
+
+Targets of ECO 2
+----------------
+
+The targets below were derived before the ECO's first routed run. The
+release 1.1 targets (Release targets) still hold on the ECO database.
+
+======================================  ========================================
+Figure                                  Target
+======================================  ========================================
+``cells_added``, ``cells_removed``      0
+``cells_resized``, ``cells_moved``      0
+``nets_rerouted``                       3
+Abstract (LEF)                          header, pins, M1 and M7 equal to
+                                        release 1.2's
+======================================  ========================================
+
+Only the three rewired nets may be routed again. They join pins of two
+adjacent flops, their tie cells, the reset net's last hold buffer and the
+test-mode gate, and are routed
+on M2 to M6, so M7 and the pins of the abstract keep release 1.2's shapes.
+M2 to M6 of the abstract draw each wire as its own shape (Targets of ECO 1),
+so the three nets' new wiring may change them.
+
 Verification
 ============
 
@@ -1307,6 +1387,12 @@ EPOCH and STATUS read back and compared with the model.
        EPOCH, STATUS, CTRL and EPOCH_LEN read back. Last, a fabric reset held
        through the core's configuration wait, after which the core must still
        hold the reset configuration.
+   * - ``test=core_reset_phase``
+     - Core resets with ``core_rst_n`` lowered at several offsets between two
+       ``core_clk`` edges, during full traffic on both ports and with reports
+       being taken. Every change of ``*_evt_ready`` and ``rpt_valid`` must
+       fall on a rising ``core_clk`` edge, handshakes at A1 and A1 + 1 must
+       complete, and none may happen from A1 + 2 to E1 + 1 (ECO 2).
    * - ``test=random``, seeds 1 to 4
      - Six phases of random traffic, ``rpt_ready`` rates and register writes.
    * - ``make sim-depths``

@@ -15,7 +15,7 @@ read_spef $results/6_final.spef
 # write_sdc keeps each budget as a plain number against a reference pin,
 # so the written file needs none of the procedures that measured it.
 set ::clock_tree_built 1
-read_sdc $::env(RSE_ROOT)/constraints/$mode.sdc
+read_sdc $::env(RSE_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 set written $handoff/work/rse_${mode}_${corner}.written.sdc
 write_sdc -no_timestamp -digits 3 $written

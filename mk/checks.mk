@@ -12,7 +12,7 @@ CHECK_KIT = $(BUILD)/kit/asap7
 PYTHON_EXE ?= python3
 
 # Tools are pinned to four threads so that runs repeat
-CHECK_OPENROAD = RSE_ROOT=$(ROOT) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
+CHECK_OPENROAD = RSE_ROOT=$(ROOT) RSE_CONSTRAINTS=$(CONSTRAINTS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
 
 # make signoff runs these after the command. Each check-NAME-bad target runs
 # its check on a broken run-time copy under build/checks/bad and passes only

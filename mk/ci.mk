@@ -1,13 +1,13 @@
 # Continuous integration: the function checks of the sign-off, the flow
 # through placement with its stage gates, the early sign-off run on the
 # placed database, the floorplan check and the supply-layer check, and the
-# bench and mutants of ECO 1 on its patched copy.
+# bench and mutants of ECO 2, whose patched copy holds ECO 1's patches too.
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early ci-supply ci-kept ci-eco1
+.PHONY: ci ci-function ci-early ci-supply ci-kept ci-eco1 ci-eco2
 
-ci: ci-function place ci-early check check-bad ci-supply ci-kept ci-eco1
+ci: ci-function place ci-early check check-bad ci-supply ci-kept ci-eco2
 
 ci-supply: place
 	$(MAKE) --no-print-directory check-supply-layers check-supply-layers-bad SUPPLY_ODB=$(PLACE_ODB)
@@ -17,6 +17,9 @@ ci-function:
 
 ci-eco1: eco1-src
 	signoff run signoff/rse_eco1.toml -j $(THREADS) --only design,bench,mutants --out $(CI_OUT)/eco1
+
+ci-eco2: eco2-src
+	signoff run signoff/rse_eco2.toml -j $(THREADS) --only design,bench,mutants --out $(CI_OUT)/eco2
 
 ci-early: place
 	signoff run signoff/rse.toml -j $(THREADS) --early $(PLACE_ODB) --out $(CI_OUT)/early

@@ -13,18 +13,32 @@ ECO1_RUNS := $(ROOT)/eco/eco1/bench_runs.txt
 
 eco1-src: $(ECO1_SRC)/design.json
 
-$(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_RUNS) $(ROOT)/eco/eco1/design.jq $(ROOT)/design.json $(RTL) $(wildcard $(ROOT)/tb/*)
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do test ! -s $$patch || patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	jq --arg src $(patsubst $(ROOT)/%,%,$(ECO1_SRC)) --rawfile runs $(ECO1_RUNS) -f $(ROOT)/eco/eco1/design.jq \
-	  $(ROOT)/design.json > $@.part
-	mv $@.part $@
+# $(call eco_src,FOLDER,PATCHES,RUNS): the copy of rtl/, tb/, constraints/
+# and tests/ with the patches applied in order, and its design.json with the
+# bench runs of the files RUNS
+define eco_src
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/constraints $(ROOT)/tests $(1)/
+	for patch in $(2); do test -s $$patch && patch -s -p1 -d $(1) < $$patch || exit 1; done
+	cat $(3) > $(1)/bench_runs.txt
+	jq --arg src $(patsubst $(ROOT)/%,%,$(1)) --rawfile runs $(1)/bench_runs.txt -f $(ROOT)/eco/eco1/design.jq \
+	  $(ROOT)/design.json > $(1)/design.json.part
+	mv $(1)/design.json.part $(1)/design.json
+endef
 
-# The testbench on the patched RTL, every run of the patched design.json
+# $(call eco_sim,FOLDER,SOURCES): the testbench on the patched RTL, every run
+# of the patched design.json
+define eco_sim
+	SIM_TB_DIR=$(2)/tb scripts/sim_bench.sh $(1)/tb $(2)/rtl \
+	  $$(jq -r '.bench.plusargs[] | sub("^\\+"; "") | gsub(" \\+"; ",")' $(2)/design.json)
+endef
+
+$(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_RUNS) $(ROOT)/eco/eco1/design.jq $(ROOT)/design.json $(RTL) \
+    $(wildcard $(ROOT)/tb/*) $(wildcard $(ROOT)/constraints/*) $(wildcard $(ROOT)/tests/cases/*)
+	$(call eco_src,$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_RUNS))
+
 eco1-sim: $(ECO1_SRC)/design.json
-	SIM_TB_DIR=$(ECO1_SRC)/tb scripts/sim_bench.sh $(ECO1)/tb $(ECO1_SRC)/rtl \
-	  $$(jq -r '.bench.plusargs[] | sub("^\\+"; "") | gsub(" \\+"; ",")' $(ECO1_SRC)/design.json)
+	$(call eco_sim,$(ECO1),$(ECO1_SRC))
 
 # Synthesis of the patched RTL by the frozen synthesis step, in a flow
 # folder of its own

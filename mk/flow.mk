@@ -7,6 +7,8 @@ FLOW_WORK ?= $(BUILD)/flow
 VARIANT ?= base
 RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 SDC ?= $(ROOT)/constraints/func.sdc
+# The sign-off constraints of the design that the checks and views read
+CONSTRAINTS ?= $(ROOT)/constraints
 
 # DFFHQx4 has no scan twin, so Yosys must map to DFFHQN. The platform sets
 # DONT_USE_CELLS itself, so the list goes on the command line. Synthesis maps
@@ -207,7 +209,8 @@ scan-shift:
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off command,
 # then the project's own checks, each a make target in SIGNOFF_SCRIPTS, and
-# last ECO 1 on the routed database with its own sign-off and checks.
+# last ECO 1 on the routed database and ECO 2 on ECO 1's, each with its own
+# sign-off and checks.
 # A failed verdict does not stop the checks; the target fails at the end.
 SIGNOFF_OUT := $(BUILD)/signoff/rse
 SIGNOFF_SCRIPTS ?= scan-shift project-checks handoff handoff-bad
@@ -220,4 +223,5 @@ signoff: final
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 
 # Tools are pinned to four threads so that runs repeat
-HANDOFF_ENV = RSE_ROOT=$(ROOT) RSE_RESULTS=$(RESULTS) RSE_PLATFORM=$(KIT)/asap7 RSE_HANDOFF=$(HANDOFF) \
+HANDOFF_ENV = RSE_ROOT=$(ROOT) RSE_CONSTRAINTS=$(CONSTRAINTS) RSE_RESULTS=$(RESULTS) RSE_PLATFORM=$(KIT)/asap7 RSE_HANDOFF=$(HANDOFF) \
   QT_QPA_PLATFORM=offscreen
 HANDOFF_OPENROAD = $(HANDOFF_ENV) openroad -no_init -no_splash -threads 4 -exit
 HANDOFF_STA = $(HANDOFF_ENV) sta -no_init -no_splash -threads 4 -exit
@@ -74,7 +74,7 @@ $(HANDOFF)/rse_feed_sites.txt: $(HANDOFF_WORK)/source.stamp $(HANDOFF)/rse.lef $
 	mv $@.part $@
 
 # Constraints by mode and corner, rse_MODE_CORNER.sdc
-$(HANDOFF_SDC): $(HANDOFF)/rse_%.sdc: $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc \
+$(HANDOFF_SDC): $(HANDOFF)/rse_%.sdc: $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc \
     $(HANDOFF_WORK)/source.stamp $(ROOT)/flow/rse_handoff_sdc.tcl $(ROOT)/flow/rse_handoff_liberty.tcl
 	RSE_MODE=$(word 1,$(subst _, ,$*)) RSE_CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_OPENROAD) flow/rse_handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
@@ -169,7 +169,7 @@ handoff-bad: $(HANDOFF)/rse.lef $(HANDOFF)/rse_feed_sites.txt $(HANDOFF)/rse.v $
 	grep -q '^check_handoff_liberty: FAIL$$' $(HANDOFF_BAD)/check_handoff_liberty.log || status=1; \
 	grep -q 'related_power_pin None' $(HANDOFF_BAD)/check_handoff_liberty.log || status=1; \
 	grep -q 'fab_clk has no max_clock_tree_path' $(HANDOFF_BAD)/check_handoff_liberty.log || status=1; \
-	RSE_SDC=$(ROOT)/constraints/func.sdc RSE_CORNER=slow RSE_MODE=func RSE_LOG=$(HANDOFF_BAD)/sta_constraints.log \
+	RSE_SDC=$(CONSTRAINTS)/func.sdc RSE_CORNER=slow RSE_MODE=func RSE_LOG=$(HANDOFF_BAD)/sta_constraints.log \
 	  RSE_SIGNOFF_REPORT=$(HANDOFF_SLACKS) $(HANDOFF_STA) flow/rse_handoff_sta.tcl > $(HANDOFF_BAD)/check_handoff_sta.log 2>&1; \
 	grep -q 'depends on another file' $(HANDOFF_BAD)/check_handoff_sta.log || status=1; \
 	grep -q '^check_handoff_sta: FAIL$$' $(HANDOFF_BAD)/check_handoff_sta.log || status=1; \

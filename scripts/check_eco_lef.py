@@ -5,9 +5,11 @@ The verdict is PASS only when the two files are equal line for line. The
 report gives each part on its own: the header (size, class, site), the pins
 (names, order, shapes) and the obstructions of each layer (rectangles in
 both, only in the release's, only in the ECO's), so that a difference can be
-traced to its layer.
+traced to its layer. With --parts the verdict judges only the parts named
+(header, pins, closing and layer names), and the report still gives every
+part.
 
-Usage: check_eco_lef.py --release RELEASE.lef --eco ECO.lef [--plant BAD.lef]
+Usage: check_eco_lef.py --release RELEASE.lef --eco ECO.lef [--parts header,pins,M7] [--plant BAD.lef]
 """
 
 import argparse
@@ -76,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True)
     parser.add_argument("--eco", required=True)
+    parser.add_argument("--parts", help="the parts that the verdict judges, such as header,pins,M1,M7")
     parser.add_argument("--plant", help="write a copy of the ECO's abstract with one obstruction more")
     arguments = parser.parse_args()
 
@@ -106,11 +109,13 @@ def main():
     old = parts(arguments.release, release)
     new = parts(arguments.eco, eco)
 
-    print(f"{CHECK}: header (size, class, units): {'equal' if old[0] == new[0] else 'differs'}")
+    equal = {"header": old[0] == new[0]}
+    print(f"{CHECK}: header (size, class, units): {'equal' if equal['header'] else 'differs'}")
     old_pins, new_pins = dict(old[1]), dict(new[1])
     same_names = sorted(old_pins) == sorted(new_pins)
     same_order = [name for name, _ in old[1]] == [name for name, _ in new[1]]
     changed = sorted(name for name in set(old_pins) & set(new_pins) if old_pins[name] != new_pins[name])
+    equal["pins"] = old[1] == new[1]
     print(f"{CHECK}: pins: release {len(old_pins)}, ECO {len(new_pins)}, names {'equal' if same_names else 'differ'}, "
           f"order {'equal' if same_order else 'differs'}, {len(changed)} with other shapes or directions"
           + (f": {', '.join(changed[:5])}" if changed else ""))
@@ -119,10 +124,26 @@ def main():
         b = new[2].get(layer, [])
         gone = len(set(a) - set(b))
         added = len(set(b) - set(a))
+        equal[layer] = a == b
         state = "equal" if a == b else "differs"
         print(f"{CHECK}: obstructions {layer}: release {len(a)}, ECO {len(b)}, {gone} only in the release's, "
               f"{added} only in the ECO's, {state}")
-    print(f"{CHECK}: closing lines: {'equal' if old[3] == new[3] else 'differ'}")
+    equal["closing"] = old[3] == new[3]
+    print(f"{CHECK}: closing lines: {'equal' if equal['closing'] else 'differ'}")
+
+    if arguments.parts:
+        judged = arguments.parts.split(",")
+        unknown = [part for part in judged if part not in equal]
+        if unknown:
+            fail(f"no part {', '.join(unknown)} in either abstract")
+        differ = [part for part in judged if not equal[part]]
+        if differ:
+            print(f"{CHECK}: judged parts that differ: {', '.join(differ)}")
+            print(f"{CHECK}: FAIL")
+            sys.exit(1)
+        print(f"{CHECK}: {', '.join(judged)} equal; the verdict judges these parts alone")
+        print(f"{CHECK}: PASS")
+        return
 
     if release != eco:
         shown = 0

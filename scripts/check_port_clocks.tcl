@@ -1,5 +1,5 @@
 # Clock arrival at the port registers of rse, by port group
-# Usage: RSE_ROOT=. RSE_PLATFORM=build/kit/asap7 RSE_ODB=cts_or_routed.odb
+# Usage: RSE_ROOT=. RSE_CONSTRAINTS=constraints RSE_PLATFORM=build/kit/asap7 RSE_ODB=cts_or_routed.odb
 #        openroad -exit scripts/check_port_clocks.tcl
 # With RSE_PLANT=copy.odb it only writes a copy in which one ingress port
 # flop takes its clock through six more buffers.
@@ -129,7 +129,7 @@ proc main {} {
   }
 
   set ::clock_tree_built 1
-  read_sdc $::env(RSE_ROOT)/constraints/func.sdc
+  read_sdc $::env(RSE_CONSTRAINTS)/func.sdc
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
   puts "$::check: $::env(RSE_ODB), slow corner, late rising arrival, parasitics $parasitics"

@@ -55,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description="No control output of rse is X after a reset.")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", default="build/checks/x_after_reset")
-    parser.add_argument("--rtl-root", help="folder that holds another copy of rtl/, such as a patched one")
+    parser.add_argument("--rtl-root", help="folder that holds another copy of rtl/ and tests/, such as a patched one")
     parser.add_argument("--bad-copy", action="store_true",
                         help="run on a copy of the RTL under OUT with one reset removed")
     args = parser.parse_args()
@@ -78,7 +78,7 @@ def main():
     if not models:
         raise CheckError("no macro model in rtl/models")
     files = [os.path.join(rtl_root, path) for path in sources] + models
-    files += [os.path.join(root, CLOCK_GATE), os.path.join(root, BENCH)]
+    files += [os.path.join(root, CLOCK_GATE), os.path.join(source_root, BENCH)]
     for path in files:
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
