@@ -96,9 +96,9 @@ checkout (``make signoff``).
        are lost and counted nowhere, as specified.
      - ``test=core_reset`` (valid held high on both ports through each of
        five resets, no handshake in reset, an event accepted at the first edge
-       after the clear), ``test=core_reset_phase`` (``core_rst_n`` lowered at
-       several offsets between edges during traffic with a report waiting;
-       the three outputs change only at edges).
+       after the clear, and ten resets lowered at five offsets between edges
+       during traffic with a report waiting; the three outputs change only at
+       edges).
    * - R6
      - A 96 nm blockage on each reserved M7 track is wide metal to the router
        (72 nm spacing), which leaves the free tracks beside it unusable, so no

@@ -1259,9 +1259,10 @@ ready outputs and ``rpt_valid`` are sampled by the neighbours' own
 ``core_clk`` flops, which a core reset of this block does not reset, so they
 must never change between edges. The first flop of ``u_core_reset`` now
 samples ``core_rst_n`` at its D pin, for assertion and release alike, the
-second takes the first, and neither has an asynchronous reset. The ports fall after edge A1 + 1 and the core logic
-is in reset from A1 + 2, as specified in the interface description (Core
-reset). The release is as before, so C = E1 + 130 holds.
+second takes the first, and neither has an asynchronous reset. The ports fall
+after edge A1 + 1 and the core logic is in reset from A1 + 2, as specified in
+the interface description (Core reset). The release is as before, so
+C = E1 + 130 holds.
 
 The frozen design is release 1.2, ECO 1's database. Its sources stay as they
 are. The change is a patch set in ``eco/eco2`` that ``make eco2`` applies to a
@@ -1274,28 +1275,28 @@ copy under ``build/eco2/src``, after ECO 1's patches:
   the false path to the flops' reset pins, which no longer see the pin. The
   pin reaches the first flop's D as data there, timed like any shift input.
 * The bench's model enters reset at A1 + 2, accepts handshakes at A1 and
-  A1 + 1, and counts the stale window from A1 + 2. The new run
-  ``test=core_reset_phase`` is described under Verification.
+  A1 + 1, and counts the stale window from A1 + 2. ``test=core_reset``
+  gains ten resets at five phases of the clock (Verification). The bench
+  has twelve runs, the command's limit, so the new resets join that run.
 
 How ECO 2 is made
 -----------------
 
 The change needs no new cell. Each synchronizer flop is a ``DFFASRHQNx1``
 whose set pin holds a tie-high cell of its own, and the first flop's D pin
-holds another. The stage ``flow/rse_eco2.tcl`` moves the first flop's D pin
-to the ``core_rst_n`` net that fed both reset pins (after the port's input
-buffer and two hold buffers that release 1.1 added for the reset pins'
-removal check), moves its reset pin
-to the tie-high net that its D pin left, and moves the second flop's reset pin
-to its set pin's tie-high net. A flop with both asynchronous pins held high
-is a plain flop, so every cell keeps its master and place. The three rewired
-nets lose their wiring and are routed in one session around the held wiring
-of every other net, as in ECO 1 (``flow/rse_eco2_route.sh``), and the step
-fails on any violation. The routed DEF is extracted, and
-``flow/rse_eco2_timing.tcl`` reports the paths through the synchronizer and
-fails on any setup or hold miss at SS or FF, since there is no cell to repair
-with. The pins are put back in the start database's order, and the flow's
-final report writes the netlist, SPEF and GDS.
+holds another. The stage ``flow/rse_eco2.tcl`` moves the first flop's D pin to
+the ``core_rst_n`` net that fed both reset pins (after the port's input buffer
+and two hold buffers that release 1.1 added for the reset pins' removal
+check), moves its reset pin to the tie-high net that its D pin left, and moves
+the second flop's reset pin to its set pin's tie-high net. A flop with both
+asynchronous pins held high is a plain flop, so every cell keeps its master
+and place. The three rewired nets lose their wiring and are routed in one
+session around the held wiring of every other net, as in ECO 1
+(``flow/rse_eco2_route.sh``), and the step fails on any violation. The routed
+DEF is extracted, and ``flow/rse_eco2_timing.tcl`` reports the paths through
+the synchronizer and fails on any setup or hold miss at SS or FF, since there
+is no cell to repair with. The pins are put back in the start database's
+order, and the flow's final report writes the netlist, SPEF and GDS.
 
 The sign-off configuration ``signoff/rse_eco2.toml`` reads the patched
 constraints and the patched RTL's synthesis. Its equivalence check compares
@@ -1306,8 +1307,8 @@ of the patched RTL. Its frozen table keeps the placement and the base layers
 Targets of ECO 2
 ----------------
 
-The targets below were derived before the ECO's first routed run. The
-release 1.1 targets (Release targets) still hold on the ECO database.
+The targets below were derived before the ECO's first routed run. The release
+1.1 targets (Release targets) still hold on the ECO database.
 
 ======================================  ========================================
 Figure                                  Target
@@ -1321,10 +1322,10 @@ Abstract (LEF)                          header, pins, M1 and M7 equal to
 
 Only the three rewired nets may be routed again. They join pins of two
 adjacent flops, their tie cells, the reset net's last hold buffer and the
-test-mode gate, and are routed
-on M2 to M6, so M7 and the pins of the abstract keep release 1.2's shapes.
-M2 to M6 of the abstract draw each wire as its own shape (Targets of ECO 1),
-so the three nets' new wiring may change them.
+test-mode gate, and are routed on M2 to M6, so M7 and the pins of the abstract
+keep release 1.2's shapes. M2 to M6 of the abstract draw each wire as its own
+shape (Targets of ECO 1), so the three nets' new wiring may change them.
+
 
 Verification
 ============
@@ -1373,7 +1374,12 @@ EPOCH and STATUS read back and compared with the model.
      - Five core resets in mid-traffic at different offsets, with valid held
        high on both ports, CTRL changes between them, an event at the first
        edge after each clear, register reads during and after, and the first
-       swap after the clear.
+       swap after the clear. Then ten more with ``core_rst_n`` lowered at five
+       offsets between two edges (10 ps before an edge to 1 ps after one)
+       during full traffic on both ports with a report taken at every edge:
+       handshakes at A1 and A1 + 1 must complete and none may happen from
+       A1 + 2 to E1 + 1 (ECO 2). In every run, a change of ``*_evt_ready`` or
+       ``rpt_valid`` away from a rising ``core_clk`` edge is an error.
    * - ``test=fabric_reset``
      - The register map and the AHB-Lite rules during traffic, and five fabric
        resets of 2 to 6 ``fab_clk`` cycles, one of them meeting a write's data
@@ -1387,12 +1393,6 @@ EPOCH and STATUS read back and compared with the model.
        EPOCH, STATUS, CTRL and EPOCH_LEN read back. Last, a fabric reset held
        through the core's configuration wait, after which the core must still
        hold the reset configuration.
-   * - ``test=core_reset_phase``
-     - Core resets with ``core_rst_n`` lowered at several offsets between two
-       ``core_clk`` edges, during full traffic on both ports and with reports
-       being taken. Every change of ``*_evt_ready`` and ``rpt_valid`` must
-       fall on a rising ``core_clk`` edge, handshakes at A1 and A1 + 1 must
-       complete, and none may happen from A1 + 2 to E1 + 1 (ECO 2).
    * - ``test=random``, seeds 1 to 4
      - Six phases of random traffic, ``rpt_ready`` rates and register writes.
    * - ``make sim-depths``
