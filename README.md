@@ -348,9 +348,10 @@ supply-layer check on the placed database and on a copy with M2 rails drawn,
 and a kept-build step: every checked-out file is touched, `make place` runs
 again and must rebuild nothing, and the synthesized netlist must hold no
 SLVT cell (that check also runs on a planted copy). Last, it applies ECO 1's
-patches to a copy of the sources (`make eco1-src`) and runs the command's
-`design`, `bench` and `mutants` checks on the patched design
-(`signoff/rse_eco1.toml`). At commit 28a62fd, from a clean clone with an
+and ECO 2's patches to a copy of the sources (`make eco2-src`) and runs the
+command's `design`, `bench` and `mutants` checks on the patched design
+(`signoff/rse_eco2.toml`); ECO 1's own copy is no longer checked in CI,
+since ECO 2's holds its patches (`make ci-eco1` still runs it). At commit 28a62fd, from a clean clone with an
 empty HOME, it took 14 minutes on 8 threads while an ECO run shared the
 machine.
 
@@ -387,6 +388,16 @@ and LEF comparisons, each also on a broken input; a miss of the LEF
 comparison that stands in `signoff/pending` as `eco1:check_eco_lef` is
 reported as OPEN and does not fail the target), and `make eco1-picture`
 draws the ECO's database with its cells marked.
+ECO 2 (doc/plan.rst, ECO 2) works the same way on ECO 1's routed database:
+`make eco2-src` applies ECO 1's patches and then those in `eco/eco2` (RTL,
+bench, constraints and the four-state check's bench) to a copy under
+`build/eco2/src`, `make eco2-sim` runs the bench on it, `make eco2`
+synthesizes the copy and runs the metal-only stage (`build/eco2/flow`),
+`make eco2-signoff` runs `signoff run signoff/rse_eco2.toml` and every
+project check on the ECO's database, netlist, views and patched
+constraints, with the abstract compared against release 1.2's by header,
+pins, M1 and M7, and `make eco2-picture` draws the ECO's routed database.
+`make signoff` ends with `make eco2-signoff`.
 `make handoff` writes the hand-off views from the routed database and the
 sign-off output folder, `make handoff-bad` runs their checks on broken
 copies (it needs the routed views, so it runs in `make signoff`, not in CI),
