@@ -1271,7 +1271,10 @@ copy under ``build/eco2/src``, after ECO 1's patches:
 * ``rse_reset_sync`` has two plain flops, ``meta`` taking ``rst_n_in`` and
   ``synced`` taking ``meta``. The test-mode bypass is unchanged.
 * In ``func.sdc`` the pin is still bounded to one core period with no hold
-  check, now because the first flop is a synchronizer. ``shift.sdc`` drops
+  check, now because the first flop is a synchronizer. It also gets a zero
+  input delay against ``core_clk``, since OpenSTA's ``check_setup`` counts
+  the first flop's D, reached only from an unclocked input, as an
+  unconstrained endpoint of the hand-off constraints. ``shift.sdc`` drops
   the false path to the flops' reset pins, which no longer see the pin. The
   pin reaches the first flop's D as data there, timed like any shift input.
 * The bench's model enters reset at A1 + 2, accepts handshakes at A1 and

@@ -1,7 +1,7 @@
 diff -ru a/constraints/func.sdc b/constraints/func.sdc
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -64,13 +64,15 @@
+@@ -64,13 +64,20 @@
  set_output_delay {*}$core -min 0 $report_outputs
  
  # Core reset
@@ -15,6 +15,11 @@ diff -ru a/constraints/func.sdc b/constraints/func.sdc
 -# The synchronizer takes the release on a later edge, so removal against
 -# the asynchronous pin is not checked. The flow keeps the check and times the
 -# pin as the shift mode does (rse.sdc), so that hold repair covers it.
++# A zero input delay against core_clk makes the first flop's D a clocked
++# endpoint for timers that count a path from an unclocked input as
++# unconstrained. The maximum delay above still sets its bound.
++set_input_delay {*}$core 0 [get_ports core_rst_n]
++
 +# core_rst_n may change at any time, and the synchronizer's second flop
 +# takes the first flop's value a cycle later, so hold against the pin is not
 +# checked. The flow keeps the check and times the pin as the shift mode

@@ -25,8 +25,9 @@ THREADS=8` from a clean clone of commit 42bbc8e with an empty build folder,
 whose unedited verdict was SIGNOFF PASS. Every figure that passes through a
 register file rests on the macros' typical-only views and is an estimate.
 They are the figures of the configuration `rse` (release 1.1's database),
-which run signoff-i1 rebuilt with the same figures and views. Release 1.2's
-database, ECO 1's configuration `rse_eco1`, has its own table under Status.
+which runs signoff-i1 and signoff-j2 rebuilt with the same figures and
+views. Release 1.2's database (ECO 1, configuration `rse_eco1`) and release
+1.3's (ECO 2, configuration `rse_eco2`) have their own tables under Status.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,6 +99,33 @@ release 1.1's (open, below; `signoff/pending`, `eco1:check_eco_lef`).
 | Hold at FF | 0 ps or better | +1.0 ps (release 1.1: +1.1) | `slack` |
 | Hold-repair cells | at most 1,500 | 1,376 | `check_release_targets` |
 | REPORT_ALL workload | one report a cycle, latency as release 1.1 | 1000 reports per 1000 cycles, 9 cycles | bench `test=report_all` |
+
+Release 1.3 (commit 02f1a76) is release 1.2 with ECO 2 (doc/plan.rst, ECO
+2): the core reset synchronizer samples `core_rst_n` for assertion as well
+as release, so `ig_evt_ready`, `eg_evt_ready` and `rpt_valid` change only at
+`core_clk` edges and fall one edge before the core logic enters reset
+(doc/interface.rst, Core reset). Before, they fell at the moment
+`core_rst_n` fell, between edges, into the neighbours' running flops. The
+change is in metal alone on release 1.2's routed database. Run signoff-j2,
+`make signoff THREADS=8` from a clean clone of 02f1a76, rebuilt releases 1.1
+and 1.2 and gave `SIGNOFF PASS rse_eco2` (runs/signoff-j2.rst; the stage's
+first run is runs/eco2-1.rst). Release 1.3 is the block to integrate.
+
+| Target of ECO 2 (doc/plan.rst) | Bound | Release 1.3 (signoff-j2) | Where checked |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | goals, `frozen` (placement and base layers kept) |
+| Nets rerouted | at most 3 | 3 (the rewired nets) | goal `nets_rerouted` |
+| Abstract | header, pins, M1 and M7 equal to release 1.2's | ABSTRACT | `check_eco_lef --parts` |
+| Ports change only at `core_clk` edges | no change between edges | none in any bench run; release 1.2's RTL changes them 0.001 to 0.932 ns after an edge | bench `test=core_reset` |
+| Setup slack at SS (estimate) | at least +20 ps | +31.2 ps (release 1.2: +31.2) | goal `setup_slack_ns` |
+| Hold at FF | 0 ps or better | +1.0 ps (release 1.2: +1.0) | `slack` |
+| Cell area, clock power, power outside the register files | 5,400 um2, 4.0 mW, 16.5 mW | 5,227.8 um2; 3.85 and 16.41 mW (estimates) | goals |
+| Core reset release | C = E1 + 130 | E1 + 130 in every reset of the bench | bench |
+
+At power-up the three outputs are now unknown until the second `core_clk`
+edge with `core_rst_n` low (integration notes, `core_rst_n`), where release
+1.2 drove them low as soon as `core_rst_n` was low. The project's four-state
+check samples from that edge on for release 1.3 (`eco/eco2/tests.patch`).
 
 Open:
 
