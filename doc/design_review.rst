@@ -13,7 +13,9 @@ um feed lattice. R26 to R29 come from a review of the plan with the 35 um
 lattice. E1 to E6 come from a review of ECO 1 (CTRL.REPORT_ALL) before it
 was made, by a reviewer who had no part in the change and had the
 requirements, the specification and the change; they are in a table of their
-own below. Every finding held and the plan was fixed, except where a row
+own below. G1 to G4 come from the same kind of review of ECO 2 (the core
+reset synchronized on assertion) before its first routed run, with its
+patches, stage scripts and sign-off configuration. Every finding held and the plan was fixed, except where a row
 gives the reason for none. ``doc/plan.rst`` and
 ``doc/interface.rst`` describe the design after the fixes.
 
@@ -465,3 +467,64 @@ FIFO); one lookup and at most one report a cycle; one value of the bit drives
 both the report and the counters, so EVENTS = REPORTS + SUPPRESSED holds; the
 core's copy holds the fabric's value by E1 + 82, before C = E1 + 130; and the
 insert, window and hit logic are unchanged.
+
+
+ECO 2
+-----
+
+The ECO's sign-off is ``signoff run signoff/rse_eco2.toml``, and its project
+checks are run by ``make eco2-signoff`` on the ECO's database (plan, ECO 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The bench patch in the tree under review was empty, and the copy step
+       skipped empty patches, so ECO 1's bench ran on the new RTL:
+       ``test=core_reset`` failed with "a ready or rpt_valid stays high
+       after core_rst_n falls" and the new resets did not exist.
+     - serious
+     - The bench patch was added, and the copy step now fails on a listed
+       patch that is empty.
+     - ``bench`` of the ECO's sign-off, CI's ``ci-eco2``.
+   * - G2
+     - The four-state check's bench was edited in place to start one edge
+       later, which also weakened the check of releases 1.1 and 1.2, whose
+       ports are 0 from the first edge.
+     - minor
+     - The edit is a patch of the ECO's copy (``eco/eco2/tests.patch``), and
+       the check reads the bench from the copy it checks.
+     - ``check_x_after_reset`` on each configuration, and on its bad copy.
+   * - G3
+     - At power-up ``core_rst_n`` is low and ``core_clk`` starts. The flops
+       come up at random, so ``rpt_valid`` can be 1 with random data at A1
+       and A1 + 1, and a collector already out of reset takes a report.
+       Release 1.2 drove the ports low at once.
+     - minor
+     - Inherent to a synchronized assertion. The interface description
+       (Core reset) and the integration notes (``core_rst_n``) state that the
+       three outputs are unknown until the second edge with ``core_rst_n``
+       low, and that the neighbours must be in reset or ignore them until
+       then.
+     - ``check_x_after_reset`` (from the second falling edge).
+   * - G4
+     - The plan said that both flops sample ``core_rst_n``, that the reset
+       net starts at the port's input buffer (two hold buffers follow it),
+       and the crossing's reason read "both edges" as clock edges.
+     - minor
+     - Reworded.
+     - Reading.
+
+The review recomputed, and found to hold, the reset timing cycle by cycle
+(ports low after A1 + 1, logic in reset from A1 + 2 to E1 + 1, C = E1 + 130);
+that in the functional mode no port, fabric signal or crossing depends on
+``core_rst_n`` combinationally; that a pulse shorter than a cycle gives no
+reset or one whole reset; that the layout edit equals the RTL by the cell's
+Liberty function; and slack of at least +31 ps at FF into the first flop
+with placement parasitics.

@@ -379,9 +379,9 @@ SLVT cell (that check also runs on a planted copy). Last, it applies ECO 1's
 and ECO 2's patches to a copy of the sources (`make eco2-src`) and runs the
 command's `design`, `bench` and `mutants` checks on the patched design
 (`signoff/rse_eco2.toml`); ECO 1's own copy is no longer checked in CI,
-since ECO 2's holds its patches (`make ci-eco1` still runs it). At commit 28a62fd, from a clean clone with an
-empty HOME, it took 14 minutes on 8 threads while an ECO run shared the
-machine.
+since ECO 2's holds its patches (`make ci-eco1` still runs it). At commit
+1bc2108, `.ci/run` from a clean clone with an empty HOME took 10 minutes on
+8 threads while a `make signoff` run shared the machine.
 
 Each stage rebuilds when the content of its inputs changes (the sha256 stamps
 under `build/flow/stamps/`), not their dates, and only the synthesis stage
