@@ -122,8 +122,15 @@ check-eco2-lef-bad:
 	  python3 scripts/check_eco_lef.py --release $(ECO1)/handoff/rse.lef --eco $(CHECKS_BAD)/eco2_rse.lef \
 	    --parts $(ECO2_LEF_PARTS))
 
-# Picture of the ECO's routed database
-# (runs/rse_eco2.png is a copy)
+# Picture of the ECO's database around the synchronizer, the three rewired
+# nets drawn over it from the routed DEF (runs/rse_eco2.png is a copy)
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_RESULTS)/eco2.done
-	$(MAKE) --no-print-directory picture FLOW_WORK=$(ECO2_FLOW)
+	set -o pipefail; RSE_ECO2_ODB=$(ECO2_RESULTS)/6_final.odb RSE_ECO2_CHANGES=$(ECO2_RESULTS)/eco2_changes.tsv \
+	  RSE_ECO2_IMAGE=$(ECO2)/rse_eco2_plain.png RSE_ECO2_WINDOW=$(ECO2)/rse_eco2_window.txt \
+	  $(OPENROAD_RUN) flow/rse_eco2_picture.tcl 2>&1 | grep '^eco2'
+	python3 scripts/eco2_picture_marks.py --def $(ECO2_WORK)/eco2_final.def --nets $(ECO2_WORK)/eco2_nets.txt \
+	  --lef $(KIT)/asap7/lef/asap7_tech_1x_201209.lef --window $$(head -1 $(ECO2)/rse_eco2_window.txt | cut -d' ' -f1) \
+	  --resolution $$(head -1 $(ECO2)/rse_eco2_window.txt | cut -d' ' -f2) --out $(ECO2)/rse_eco2_marks.mvg
+	convert $(ECO2)/rse_eco2_plain.png -fill white -colorize 55% \
+	  -draw "$$(cat $(ECO2)/rse_eco2_marks.mvg; tail -n +2 $(ECO2)/rse_eco2_window.txt)" -colors 64 $(ECO2)/rse_eco2.png

@@ -219,3 +219,19 @@ cells without macros, taps or fill.
      - 0
      - 0
      - 5,217
+   * - `eco2-1 <eco2-1.rst>`_
+     - ECO 2 on release 1.2's database (clone of b055afd): 3 nets rewired and routed, 0 cells changed; sign-off's every check passed but record, then --record
+     - +31.2 (sign-off)
+     - 0
+     - +1.0 (FF, sign-off)
+     - n/a (no global routing)
+     - 0 (sign-off's drc and routing)
+     - 5,228
+   * - `signoff-j2 <signoff-j2.rst>`_
+     - release 1.3: make signoff from a clean clone of 02f1a76, brought to 1bc2108 during the release flow
+     - J2WNS
+     - 0
+     - J2HOLD
+     - n/a
+     - 0
+     - J2AREA
