@@ -1329,6 +1329,11 @@ test-mode gate, and are routed on M2 to M6, so M7 and the pins of the abstract
 keep release 1.2's shapes. M2 to M6 of the abstract draw each wire as its own
 shape (Targets of ECO 1), so the three nets' new wiring may change them.
 
+Run signoff-j2 met every target: 0 cells added, removed, resized or moved,
+3 nets rerouted, and an abstract equal to release 1.2's byte for byte, M2 to
+M6 included, since the three nets stay inside the abstract's existing
+obstruction shapes (runs/eco2-1.rst, runs/signoff-j2.rst).
+
 
 Verification
 ============

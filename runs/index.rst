@@ -228,10 +228,10 @@ cells without macros, taps or fill.
      - 0 (sign-off's drc and routing)
      - 5,228
    * - `signoff-j2 <signoff-j2.rst>`_
-     - release 1.3: make signoff from a clean clone of 02f1a76, brought to 1bc2108 during the release flow
-     - J2WNS
+     - release 1.3: make signoff from a clean clone of 02f1a76, brought to 1bc2108 during the release flow; SIGNOFF PASS rse, rse_eco1 and rse_eco2, project checks pass but ECO 1's open abstract
+     - +53.1 (rse), +31.2 (rse_eco1, rse_eco2)
      - 0
-     - J2HOLD
+     - +1.1, +1.0, +1.0 (FF)
      - n/a
      - 0
-     - J2AREA
+     - 5,217, 5,228, 5,228

@@ -100,22 +100,26 @@ release 1.1's (open, below; `signoff/pending`, `eco1:check_eco_lef`).
 | Hold-repair cells | at most 1,500 | 1,376 | `check_release_targets` |
 | REPORT_ALL workload | one report a cycle, latency as release 1.1 | 1000 reports per 1000 cycles, 9 cycles | bench `test=report_all` |
 
-Release 1.3 (commit 02f1a76) is release 1.2 with ECO 2 (doc/plan.rst, ECO
+Release 1.3 (commit 1bc2108) is release 1.2 with ECO 2 (doc/plan.rst, ECO
 2): the core reset synchronizer samples `core_rst_n` for assertion as well
 as release, so `ig_evt_ready`, `eg_evt_ready` and `rpt_valid` change only at
 `core_clk` edges and fall one edge before the core logic enters reset
 (doc/interface.rst, Core reset). Before, they fell at the moment
 `core_rst_n` fell, between edges, into the neighbours' running flops. The
 change is in metal alone on release 1.2's routed database. Run signoff-j2,
-`make signoff THREADS=8` from a clean clone of 02f1a76, rebuilt releases 1.1
-and 1.2 and gave `SIGNOFF PASS rse_eco2` (runs/signoff-j2.rst; the stage's
-first run is runs/eco2-1.rst). Release 1.3 is the block to integrate.
+`make signoff THREADS=8` from a clean clone brought to 1bc2108 before its
+ECO 2 part, rebuilt releases 1.1 and 1.2 with their checksums and gave
+`SIGNOFF PASS` for `rse`, `rse_eco1` and `rse_eco2`, unedited, with every
+project check passing but ECO 1's open abstract comparison
+(runs/signoff-j2.rst; the stage's first run is runs/eco2-1.rst). The
+commits after 1bc2108 add only records, documents and a picture script.
+Release 1.3 is the block to integrate.
 
 | Target of ECO 2 (doc/plan.rst) | Bound | Release 1.3 (signoff-j2) | Where checked |
 |---|---|---|---|
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | goals, `frozen` (placement and base layers kept) |
 | Nets rerouted | at most 3 | 3 (the rewired nets) | goal `nets_rerouted` |
-| Abstract | header, pins, M1 and M7 equal to release 1.2's | ABSTRACT | `check_eco_lef --parts` |
+| Abstract | header, pins, M1 and M7 equal to release 1.2's | equal to release 1.2's, byte for byte | `check_eco_lef --parts` |
 | Ports change only at `core_clk` edges | no change between edges | none in any bench run; release 1.2's RTL changes them 0.001 to 0.932 ns after an edge | bench `test=core_reset` |
 | Setup slack at SS (estimate) | at least +20 ps | +31.2 ps (release 1.2: +31.2) | goal `setup_slack_ns` |
 | Hold at FF | 0 ps or better | +1.0 ps (release 1.2: +1.0) | `slack` |
@@ -348,6 +352,84 @@ configuration-crossing registers, where the three new registers and the
 delay cells sit, and a group in the south-east among the report
 formatter's registers (sequence number and report word).
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with ECO 2, the core reset synchronized on
+assertion, made by a scripted stage on release 1.2's routed database in
+metal alone. It is signed off by run signoff-j2 (`make signoff THREADS=8`
+from a clean clone, `SIGNOFF PASS rse_eco2` unedited; runs/signoff-j2.rst).
+`rtl/`, `tb/`, the constraints and the flow scripts of release 1.1 are
+unchanged; the change is the patch set in `eco/eco2`, applied after ECO 1's,
+and the stage `make eco2`, with the sign-off configuration
+`signoff/rse_eco2.toml` (the same locked limits, a frozen table that keeps
+placement and base layers against release 1.2's database, and the ECO's own
+goals).
+
+What changed:
+
+- `rse_reset_sync` has two plain flops: the first samples `core_rst_n`, the
+  second the first. The ports `ig_evt_ready`, `eg_evt_ready` and
+  `rpt_valid` fall after edge A1 + 1 and the core logic is in reset from
+  A1 + 2 to E1 + 1; the release and C = E1 + 130 are as before
+  (doc/interface.rst, Core reset).
+- In the layout both flops keep their `DFFASRHQNx1` cells. The first flop's
+  D pin takes the `core_rst_n` net from its tie-high cell, its reset pin
+  takes that tie-high net, and the second flop's reset pin joins its set
+  pin's tie-high net. The three nets are routed again around all other
+  wiring, and no cell is added, removed, resized or moved.
+- The functional constraints give `core_rst_n` a zero input delay against
+  `core_clk` beside its one-period maximum delay, and the shift constraints
+  drop the false path to the flops' reset pins.
+- The bench's model enters reset at A1 + 2, every run fails on a port
+  change away from a rising `core_clk` edge, and `test=core_reset` adds ten
+  resets lowered at five phases of the clock during full traffic with
+  reports being taken. That run fails on release 1.2's RTL.
+
+Checks of the ECO's database that the command does not make, each also run
+on a broken input: scan shift through all eight chains, four-state
+simulation after resets (from the second falling edge, `eco/eco2/tests.patch`),
+port clocks, supply layers, reserved M7 tracks, nothing above M7 in the
+GDS, SLVT share, utilization, feed points, hold-repair cells, the hand-off
+views, and the abstract against release 1.2's (equal, byte for byte, in
+runs eco2-1 and signoff-j2). Scan shift gave 0 wrong bits in all eight
+chains.
+
+`make handoff` on the ECO's database (`build/eco2/handoff`) wrote these
+views, each checked on the written file. The abstract (`rse.lef`) and the
+feed-point list are equal to release 1.2's, so a top that integrates release
+1.2 keeps them; the netlist, SPEF, GDS, timing views and constraints change:
+
+| View | SHA-256 |
+|---|---|
+| `rse.gds` | `7f3c703a891a24554d08c58bb62b242e176bb37da642fda7f7b943dd2fd344bf` |
+| `rse.lef` | `2851d2c6186f2ee8ab593bb660a8f94cf9f3d6041fbfc3f503f6c01aea64f77d` |
+| `rse.v` | `e71ae9d943ab8db27993b3933ed99851814a6c491a5b5fcb8054ea7174aedc79` |
+| `rse_pg.v` | `c02b89782113602bb2436bf2c81166a216748101ad0860ebf7e8f985c22257c6` |
+| `rse.spef` | `82f38140b31d90f1e6854b771cae4e78678e98b97864b0b13bdbf3056492a767` |
+| `rse_feed_sites.txt` | `91b47c7fea3bf5bfd4bd51c37477524dd732906a1198fe4536a2a67bc21a3e6a` |
+| `rse_slow.lib` | `b6eb308b375bce6ff19bc9dc482365e681ceaa47d8acd37a7904cd88553fe117` |
+| `rse_fast.lib` | `01d56143876674a6499c07d9fb2ed3be35b92b03139dd74306ac76d7a4b7706a` |
+| `rse_typical.lib` | `391d07d10ca9b0462a5759e5aba716a38638087716cd1e7be49d6f849b1926b4` |
+| `rse_func_slow.sdc` | `89975049f7148fcbd96445722eacbbe2f11c8e2d3b6630f76671dea77a076f8f` |
+| `rse_func_fast.sdc` | `986f116527d7996addf68760f3de3980cb8b2aa7383e2b65cb68ddab7149bba9` |
+| `rse_func_typical.sdc` | `e07a853eddf52ecbf2103a535dc257ba630b97ca9b4e01b03e75c86340e99e26` |
+| `rse_shift_slow.sdc` | `bb69e807b7d22c95ed08c26a0c2afc6833358f82073dea0f42b8a2b277a426ac` |
+| `rse_shift_fast.sdc` | `652dc18a4e9de8ba5e92226a6822bdb1c59027b9dc655cda29af3923d07b639b` |
+| `rse_shift_typical.sdc` | `966ff39ac6f907db2d9ec7e45d512ae514e0f84f4822d947597490528975ce2a` |
+
+Not checked: current density at the feed sites (the kit has no rule), DRC
+outside the 50 sampled windows of the die's 247, the register files' own
+layout, a core reset pulse shorter than four cycles or repeated during the
+clear, and `test_mode` at 1 in simulation. Every figure that rests on the
+register files' typical-only views is an estimate.
+
+![ECO 2](runs/rse_eco2.png)
+
+The picture shows release 1.3's database around the core reset
+synchronizer, near the middle of the north edge (the grey band above is
+the space between core and die), with the two flops outlined in yellow and
+the three rewired nets drawn over the cells (run eco2-1).
+
 ## Layout
 
 | Path | Contents |
@@ -402,7 +484,8 @@ rebuilds everything to GDS, runs `signoff run signoff/rse.toml` and then
 the project's own checks, the hand-off views and their checks on broken
 copies, and last ECO 1's sign-off (`make eco1-signoff`). Release 1.1's part
 took 1 hour 17 minutes on 8 threads (signoff-e2), 73 minutes in signoff-g1;
-the whole target, ECO 1 included, took 2 hours 27 minutes in signoff-i1.
+the whole target, ECO 1 included, took 2 hours 27 minutes in signoff-i1, and
+with ECO 2 2 hours 28 minutes in signoff-j2.
 
 ECO 1 (doc/plan.rst, ECO 1): `make eco1-src` applies the patches in
 `eco/eco1` to a copy of `rtl/` and `tb/` under `build/eco1/src`, `make
