@@ -1331,8 +1331,8 @@ shape (Targets of ECO 1), so the three nets' new wiring may change them.
 
 Run signoff-j2 met every target: 0 cells added, removed, resized or moved,
 3 nets rerouted, and an abstract equal to release 1.2's byte for byte, M2 to
-M6 included, since the three nets stay inside the abstract's existing
-obstruction shapes (runs/eco2-1.rst, runs/signoff-j2.rst).
+M6 included (runs/eco2-1.rst, runs/signoff-j2.rst). Why the new wiring
+leaves M2 to M6 of the abstract unchanged was not examined.
 
 
 Verification
