@@ -59,5 +59,11 @@ equal; it failed on the copy with one M7 obstruction more. The abstract and
 the feed-point list have release 1.2's checksums; the other thirteen views
 are new (README, Release 1.3).
 
-Not run: ``--release`` on ``rse_eco2``. Not checked: as in the README's
-Release 1.3 section.
+After it, in the same clone and on its results, ``signoff run
+signoff/rse_eco2.toml --release -j 12`` (own output folder, 13 min)::
+
+    SIGNOFF PASS rse_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Not run: ``--release`` on ``rse`` and ``rse_eco1`` after this run (their
+releases passed it in signoff-e2 and signoff-i1). Not checked: as in the
+README's Release 1.3 section.

@@ -109,7 +109,8 @@ as release, so `ig_evt_ready`, `eg_evt_ready` and `rpt_valid` change only at
 change is in metal alone on release 1.2's routed database. Run signoff-j2,
 `make signoff THREADS=8` from a clean clone brought to 1bc2108 before its
 ECO 2 part, rebuilt releases 1.1 and 1.2 with their checksums and gave
-`SIGNOFF PASS` for `rse`, `rse_eco1` and `rse_eco2`, unedited, with every
+`SIGNOFF PASS` for `rse`, `rse_eco1` and `rse_eco2`, unedited (and
+`signoff run signoff/rse_eco2.toml --release` on its results passed), with every
 project check passing but ECO 1's open abstract comparison
 (runs/signoff-j2.rst; the stage's first run is runs/eco2-1.rst). The
 commits after 1bc2108 add only records, documents and a picture script.
